@@ -1,0 +1,147 @@
+.. =================================================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. =================================================================================================
+
+======================================
+Egress Reassembly Buffer Design Review
+======================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by working concrete cases through
+it for ordinary operation, for limits, errors and mode changes, and for budgets. Findings R1 to R12
+come from that review, and S1 to S3 from a second reading of the plan. Each finding is given in the
+following table with its failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs, and the models are the Murphi models of
+:doc:`models`.
+
+===  ==================================  ========  ==============================  ==============================
+ID   Failing case                        Severity  Fix                             Cover
+===  ==================================  ========  ==============================  ==============================
+R1   When eg_tready falls, the six row   serious   An 8-entry egress FIFO, and     +test=random_ready checks
+     reads started before the walker               the walker starts a row read    every byte at full load with
+     sees the stall are still on their             only against a free entry.      random eg_tready, and
+     way. A two-entry skid buffer loses                                            +test=workload measures one
+     four beats, or the walker must                                                beat a cycle with eg_tready
+     hold back and egress falls to                                                 high.
+     about 0.3 beat a cycle.
+
+R2   The scanner reads an idle context,  serious   The scanner keeps a fifth       model/erb_append.m with the
+     an append of it is granted next,              context copy that takes the     scanner, +test=timeout with
+     and the scanner then closes it                broadcast, and its updates and  contexts timed out while their
+     from its stale copy, so the                   timeouts pass through the       cells still arrive, and the
+     appended cell is owned by nothing.            append arbiter at the lowest    assertion in erb_append that
+     A scanner read in the cycle that              priority, computed from that    no port request waits more
+     the SRAM latches a write of the               copy.                           than three cycles.
+     same context returns undefined
+     pointers, and a false discard
+     frees cells of other packets.
+
+R3   A class ring has as many free       serious   A discard is queued only while  model/erb_messages.m with
+     entries as cells promised or in               its ring has more free entries  discards, and +test=ring_full,
+     flight, and a timeout discard                 than cells reserved, and it     which fills a class ring while
+     takes one. The last promised                  counts as in flight until       timeouts fire.
+     one-cell packet then meets a full             written.
+     ring at E4, where neither the
+     append nor the link can wait.
+
+R4   The sop cell of a packet fails its  serious   A cell without sop on a closed  +test=errors with a CRC error
+     CRC and is freed. The next cell               context is freed without an     in a sop cell, +test=timeout
+     arrives without sop on the closed             append and counted, and a sop   with a cell after its timeout,
+     context and is linked to the                  on a closed context opens it    +test=core_reset with traffic
+     context's old tail, which now                 with its own seq as the         resumed in mid-packet, and the
+     belongs to another packet, so                 expected sequence.              double-free assertion in
+     cells end up freed twice. A                                                   erb_bank_free.
+     timeout or a core reset gives the
+     same case.
+
+R5   A link partner holds 8 credits      serious   A header on a link without      +test=core_reset with the
+     when rst_n is asserted and                    credit is dropped without       partner's credits left as they
+     receives 8 more after it, so it               allocation and counted, and     were.
+     sends 16 cells against 8 promised.            the integration notes require
+     The promised count goes below zero            rst_n to restart the partners'
+     and a header can meet an empty                credit counts.
+     free list.
+
+R6   Cells seq 5 on link 0 and seq 6 on  serious   The fabric carries each         model/erb_append.m with one
+     link 1 of one context request in              context on one link, and the    context on two links,
+     one cycle with the same copy.                 broadcast also updates the      +test=two_links, and the
+     After link 0's grant, link 1's                registered requests, so a       double-free assertion in
+     request still holds the old tail              split context can lose packets  erb_bank_free.
+     and overwrites the link to seq 5's            to sequence errors but never a
+     cell, which is then owned by                  cell.
+     nothing.
+
+R7   The SRAM input hold of 0.85 to      serious   Each SRAM clock pin is reached  Setup and hold slack at slow
+     1.04 ns at slow was taken for                 at least 0.8 ns (slow) and      and fast on erb_bank and erb,
+     setup, so a flip-flop beside a                0.35 ns (fast) ahead of the     before and after the ECO, with
+     macro is 0.7 ns short on about 50             registers that drive and        no delay cell on an SRAM
+     pins of every macro. After the ECO            capture it, which also raises   input. Open until those runs
+     each pin would need 7 to 8                    the read margin to about 1.6    exist.
+     sg13g2_buf_2, since the late kit              ns.
+     bans the delay cells.
+
+R8   With banks of 2,840 x 570 um the    serious   The bank's aspect is derived    make check-floorplan reports
+     die came to 8.5 mm² and the strips            so that the 3:2 die has its     the strips' utilization
+     were 37% used (the east strip                 strips at the banks' starting   against the banks', and the
+     20%), because the 3:2 outline was             utilization, and each top SRAM  die area goal is set at RTL
+     reached by padding the strips and             keeps a routing corridor        freeze.
+     not from a tight utilization.                 beside it.
+
+R9   While a 150-cell class 1 packet is  moderate  None to the queue, whose        +test=ring_full shows that no
+     walked for 600 cycles, the links              single 256x32 SRAM split by     entry is lost and that ingress
+     offer 133 one-cell class 0                    class the requirements fix.     resumes.
+     packets. Ring 0 fills with the                The specification states the
+     buffer at 214 of 512 cells, and               ring capacity and the
+     every link stops.                             reservation.
+
+R10  With a cell's byte count read       moderate  The completion entry carries    +test=workload, whose egress
+     beside the next pointer at t+3, a             the head cell's byte count and  measurement includes
+     one-beat packet costs four cycles,            the cell count, and the link    back-to-back one-beat packets.
+     and back-to-back short packets                write of the old tail carries
+     drain at a quarter of the egress              the new cell's byte count.
+     target.
+
+R11  A discard of N cells walks for 4N   moderate  Discard walks use the           +test=errors streams good
+     cycles without output, so clearing            next-pointer cycles that        packets while error packets
+     a buffer of timed-out packets                 streaming leaves free and run   are walked and discarded.
+     idles egress for up to 2,048                  beside it.
+     cycles.
+
+R12  The cell estimates left out about   moderate  Shared tie cells at a fanout    Cell counts at first synthesis
+     250 constant inputs on each SRAM,             of 8 at most, allowances at     and first placement in the
+     about 3,200 clock sinks in each               each level for ties, clock      README.
+     bank at a fanout of 8, and the                buffers and repair, erb_append
+     five read ports of the context                at about 2,300 cells, and
+     valid bits.                                   CELLS_PER_BANK confirmed on
+                                                   the first placed count.
+
+S1   A good packet waits for its next    serious   The time base stops in stalled  +test=timeout.
+     cell while the traffic manager                egress cycles, and the least
+     holds eg_tready low, and it ages              timeout of 16 units (4,096
+     during the stall until a short                cycles) exceeds the 2,048
+     timeout discards it.                          beats of a full drain.
+
+S2   A core reset alone leaves the link  serious   The specification and the       +test=core_reset, both with
+     partners with their credits and               integration notes require       restarted partners and with
+     the traffic manager inside a                  rst_n to restart them. A        stale partner credits.
+     packet that ends without eg_tlast,            partner that keeps s credits
+     so both are out of step with the              loses s cells, whose headers
+     emptied buffer.                               are dropped and counted.
+
+S3   With a wide credit limit, idle      moderate  CREDIT_LIMIT is 4 bits, at      +test=credit_limit.
+     links can hold every credit, so               most 15 a link and 60 in all,
+     busy links starve and the scanner             which leaves 4 of the 64
+     finds no ring entry for a discard.            entries of a ring.
+===  ==================================  ========  ==============================  ==============================
+
+The ownership rules that R2, R4 and R6 rely on also need every row of a cell to be written before
+its append makes it visible. The receive port asserts that all four rows are accepted by the
+crossbar by the cycle after E1.
+
+2 Open Items
+============
+
+R7 stays open until routed runs of both levels give slack at both corners, before and after the ECO.
+No requirement was eased, and the queue size of R9 stands as the requirements give it.

@@ -1,0 +1,860 @@
+.. =================================================================================================
+.. spec.rst : egress reassembly buffer specification
+.. =================================================================================================
+
+======================================
+Egress Reassembly Buffer Specification
+======================================
+
+1 Design
+========
+
+The egress reassembly buffer (ERB) receives 64-byte cells from four fabric links, stores them in a
+32 KB shared buffer, chains the cells of each packet by context and streams complete packets to the
+egress traffic manager over a 128-bit AXI4-Stream port. It is built on IHP SG13G2 with the core
+clock ``clk`` at 120 MHz and an APB3 register port on ``pclk`` at 50 MHz, asynchronous to the core.
+
+The design has two levels. The top level ``erb`` contains the receive ports, the allocator, the
+row-write crossbar, the append engine, the completion queue, the walker, the egress stage and the
+register port. The bank partition ``erb_bank`` is hardened once and placed four times as ``u_bank0``
+to ``u_bank3``. Each bank holds 128 cells in four two-port 512x32 SRAMs, with a link memory of next
+pointers in flip-flops and a free list of its cells.
+
+1.1 Data Flow
+-------------
+
+Cells flow from west to east. A receive port frames each cell, checks its CRC-32, decodes its header
+and fetches a copy of its context. The allocator gives the cell a free cell index in one of the
+banks, and the crossbar writes the payload into that bank as four 128-bit rows while the cell
+arrives. Once the CRC word has been checked, the append engine links the cell to its context. It
+writes the old tail's link memory entry in the tail's bank, updates the context table and, at the
+last cell of a packet, writes a completion entry into the ring of the packet's class.
+
+The walker takes complete packets from the completion queue by class. It reads the rows of each
+cell, follows the next pointers, frees each cell after its last row has been read and passes the
+rows to the egress stage, which drives the AXI4-Stream port. Packets that are marked in error or
+timed out are walked in the same way without output, and their cells are freed. The link format and
+the ports are specified in :doc:`interface`.
+
+1.2 Main Sizes
+--------------
+
+The main sizes follow from the cell format, the clock and the pipelines, as the following table
+derives.
+
+==================  ==========================================================  ====================
+Quantity            Derivation                                                  Value
+==================  ==========================================================  ====================
+Buffer              4 banks x 128 cells x 64 bytes                              32 KB, 512 cells
+
+Bank memory         4 SRAMs of 512 words x 32 bits, 512 rows of 128 bits, 4     8 KB, 128 cells
+                    rows a cell
+
+Ingress payload     4 links x 16 payload words in each 18 words, in 128-bit     3.56 words, 0.89
+                    beats                                                       beat a cycle
+
+Egress need         the ingress payload rate against 1 beat a cycle at the      0.89 beat a cycle,
+                    port                                                        12.5% spare
+
+Row writes          4 links x 4 rows in 18 cycles, one row a bank a cycle       0.89 row a cycle
+
+Append latency      last of four requests granted at E5, its link entry         7 cycles
+                    written at E7 (section 4.1)
+
+Walker loop         next-pointer request to the next cell's first row (section  4 cycles
+                    4.3)
+
+Full drain          512 cells x 4 beats                                         2,048 beats
+
+Egress FIFO         credit round trip of the row read (section 4.3)             8 entries
+
+SRAM read margin    slow corner, 250 ps uncertainty, 5% derate (section 4.4)    1.58 ns
+==================  ==========================================================  ====================
+
+1.3 Targets
+-----------
+
+The targets of the block are listed in the following table. The timing, utilization and IR-drop
+targets hold at every level, before the ECO of section 12 and again after it against the late kit.
+
+================  ==========================================================  ========================
+Target            Limit                                                       Measure
+================  ==========================================================  ========================
+Setup timing      slow corner (1.08 V, 125 C) with 5% OCV derate, 250 ps      sign-off
+                  uncertainty
+
+Hold timing       slow and fast (1.32 V, -40 C) corners, 50 ps uncertainty    sign-off
+
+Port budgets      as given in :doc:`interface`, section 2                     sign-off
+
+Append latency    at most 7 cycles from E0 to the link entry and any          append_latency
+                  completion entry
+
+Ingress           1 word of 32 bits a cycle on every link                     ingress_words_per_cycle
+
+Egress            1 beat of 128 bits a cycle                                  egress_words_per_cycle
+
+Utilization       56% at the start of each level's placement                  floorplan check
+
+Channels          at most 30 um between partitions (20 um planned)            floorplan check
+
+Outline           3:2 rectangle, area fixed at RTL freeze                     floorplan check
+
+Static IR drop    3% of the supply on each rail, shared as 1.5% a level       sign-off
+                  (section 10)
+
+Late kit          no banned cell at any level after the ECO                   banned-cell check
+================  ==========================================================  ========================
+
+The workload run of the testbench prints the three figures of the table. The figure
+``ingress_words_per_cycle`` is the lowest, over the four links, of the valid words sent per cycle in
+a window in which all four links send back-to-back cells whenever they hold credits. The figure
+``egress_words_per_cycle`` is the count of beats per cycle in a window in which ``eg_tready`` is
+high and the buffer holds complete packets throughout, including back-to-back one-beat packets. The
+figure ``append_latency`` is the largest latency measured as :doc:`interface`, section 4.4
+describes.
+
+2 Cell Storage
+==============
+
+Only the payload of a cell is stored. Payload words 1 to 16 of the cell form rows 0 to 3, where row
+r holds words 4r+1 to 4r+4 with word 4r+1 in bits 31:0. Bank SRAM k (``u_sram0`` to ``u_sram3``)
+holds bits 32k+31:32k of each row, and the row address is {cell[6:0], row[1:0]}. A cell is named
+across the buffer by a 9-bit pointer {bank[1:0], cell[6:0]}.
+
+A cell carries bytes_m1 + 1 valid bytes in bytes_m1[5:4] + 1 rows, and its last row holds
+bytes_m1[3:0] + 1 valid bytes from byte 0. Payload byte i of a cell lies in row i/16 at bits
+8j+7:8j, where j is i modulo 16, and it leaves on the same bits of ``eg_tdata``. Because each cell
+of a delivered packet but the last holds 64 bytes (section 6.4), only the packet's last beat can be
+partial.
+
+3 Units
+=======
+
+The units and their estimated sizes are listed in the following table. All units are written at full
+size. The estimates stand until the first synthesis replaces them.
+
+================  ========  ==============================================================  ======
+Unit              Level     Function                                                        Cells
+================  ========  ==============================================================  ======
+erb_rx (x4)       erb       framing, CRC-32 check, header decode, context prefetch, 32 to   6,000
+                            128-bit row assembly
+
+erb_alloc         erb       bank allocator and credit manager                               700
+
+erb_xbar          erb       4x4 row-write crossbar with round-robin at each bank            1,800
+
+erb_append        erb       context pipeline, context valid bits, link writes, completion   2,300
+                            entries, sequence and length checks, timeout scanner
+
+erb_cq            erb       completion queue, four class rings in one SRAM                  400
+
+erb_walker        erb       class scheduler, completion prefetch, chain walk, cell frees,   1,400
+                            discard walks
+
+erb_egress        erb       AXI4-Stream output stage with an 8-beat FIFO                    2,000
+
+erb_apb           erb       APB3 slave, clock-domain handshake, registers and counters      1,500
+
+erb_bank_write    erb_bank  row writes on SRAM port A                                       1,500
+
+erb_bank_read     erb_bank  row reads on SRAM port B, capture at the SRAM outputs           1,000
+
+erb_bank_link     erb_bank  link memory in flip-flops, 128 entries of next pointer and      9,000
+                            next byte count
+
+erb_bank_free     erb_bank  free list, a FIFO of cell indices, reset full, two push ports   3,500
+================  ========  ==============================================================  ======
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``erb_sram_2p``,
+``erb_clock_gate``, ``erb_sync`` and ``erb_reset_sync``. Ties, clock buffers and repair add about
+1,000 placed cells at each level, because each SRAM has about 250 constant inputs that are driven
+from shared tie cells at a fanout of 8 at most. The estimate is then about 81,000 placed cells at
+128 cells a bank and 73,000 at 96. The parameter ``CELLS_PER_BANK`` in ``erb_pkg`` (96 to 128
+accepted) is set from the first synthesis to bring the total nearest 74,000 placed cells, and it is
+confirmed on the first placed count. At 96 cells a bank the buffer holds 24 KB and the field widths
+of section 5 stay as they are.
+
+4 Pipelines
+===========
+
+A register that is registered at edge X is loaded at that rising edge of ``clk``, and the next unit
+sees its value in the cycle after X. Edge E0 is the rising edge of ``clk`` that samples a cell's CRC
+word, its 18th word with ``fabN_valid`` high.
+
+4.1 Append Pipeline
+-------------------
+
+Each receive port reads its context from the context table at the header word and keeps a copy. The
+timeout scanner keeps a fifth copy. Every context write is broadcast to the five copies and to the
+registered append requests, and each one with the same context index takes the written value. This
+includes a write that the SRAM latches in the same cycle as a copy's read, because a two-port SRAM
+gives undefined read data then. The broadcast is the only bypass in the pipeline. The steps of an
+append are given in the following table.
+
+======  ==========================================================================================
+Edge    Action
+======  ==========================================================================================
+E1      CRC compared, append request registered with the port's context copy
+
+E2      request granted, new context computed, context write, link write, free-list push and
+        completion write registered
+
+E3      link write in the bank's input register, completion write in the east strip's input
+        register of the queue
+
+E4      link memory entry written, completion entry latched by the queue SRAM
+======  ==========================================================================================
+
+One request is granted a cycle, by round-robin over the waiting port requests. The scanner is
+granted only when no port request waits, and no other requester may take a grant ahead of a waiting
+append. When all four ports request at E1, the grants fall as the following table shows.
+
+==========  ==========  ====================
+Request     Granted     Link entry written
+==========  ==========  ====================
+first       E2          E4
+second      E3          E5
+third       E4          E6
+fourth      E5          E7
+==========  ==========  ====================
+
+A port request therefore waits at most three cycles, and the fourth append meets the latency limit
+with no spare cycle. No stage may be added to this path. The link write of the old tail carries the
+new cell's byte count with its pointer. The append-pipeline model and the message model of
+:doc:`models` check these rules cycle by cycle, including the scanner and a context whose cells
+arrive on two links.
+
+4.2 Bank Ports
+--------------
+
+Every signal between the top and a bank is registered on both sides of the boundary. The edge at
+which each bank request takes effect, counted from the top's register edge t, is given in the
+following table.
+
+==================  ================  ==============================================================
+Ports               Request           Effect
+==================  ================  ==============================================================
+``wr_``             row write         input register t+1, SRAM port A latches the row t+2
+
+``lk_``             link write        input register t+1, link memory entry written t+2
+
+``al_``             pop               input register t+1, cell index registered t+2, and al_count is
+                                      0 during reset and in the first cycle after it
+
+``dr_``, ``fr_``    free-list push    input register t+1, pushed t+2, the ``dr_`` push first when
+                                      both push in one cycle
+
+``rd_``             row read          input register t+1, SRAM port B latches t+2, capture
+                                      flip-flops t+3
+
+``np_``             next pointer      input register t+1, next pointer and next byte count
+                                      registered t+2
+==================  ================  ==============================================================
+
+A pop of an empty free list and a push into a full one are design errors, and so is a push of a cell
+index that is already free.
+
+4.3 Walker Loop and Read Path
+-----------------------------
+
+The walker reads a cell as its rows in successive cycles and needs the next pointer in time for the
+next cell's first row. The loop is shown in the following table.
+
+======  ================================================================================
+Cycle   Action
+======  ================================================================================
+t       row 0 read and next-pointer request registered in the top
+t+1     both in the bank's input registers
+t+2     link memory read, next pointer and byte count in the bank's output register
+t+3     next pointer in the walker's capture register
+t+4     next cell's row 0 read registered
+======  ================================================================================
+
+The loop takes four cycles, which equals the four rows of each cell but a packet's last. The
+completion entry gives the head cell's byte count and the packet's cell count, and each next pointer
+brings the next cell's byte count. The walker therefore knows the row count of a cell at its first
+row. A next-pointer request is made at row 0 of each cell that is not the packet's last. The
+completion queue is read ahead into a small prefetch FIFO, so the walker streams one beat a cycle
+across cells and across packets, including back-to-back one-beat packets.
+
+A row read reaches the egress FIFO five cycles after the walker registers it, as the following table
+shows.
+
+======  ================================================================================
+Cycle   Action
+======  ================================================================================
+t       row read registered by the walker, with the beat's sideband
+t+1     bank input register
+t+2     SRAM port B latches the read
+t+3     capture flip-flops at the SRAM outputs
+t+4     egress capture register, which selects the bank
+t+5     egress FIFO write
+t+6     output register at the earliest, and the FIFO entry is free again
+======  ================================================================================
+
+The walker holds one credit for each FIFO entry and starts a row read only while it holds one. A
+credit leaves when the read is registered (t) and returns when the entry moves to the output
+register (t+6). The walker sees it at t+7 and can register a new read against it at t+8, so the
+round trip is 8 cycles and an 8-entry FIFO keeps one beat a cycle. With fewer entries the walker
+runs out of credits and egress falls below one beat a cycle. Because the credits also bound the
+reads in flight, no beat is lost when ``eg_tready`` falls.
+
+Discard entries are walked with next-pointer requests in the cycles that streaming leaves free,
+beside the stream. A cell is freed in or after the cycle of its last row read, and its free-list
+push therefore lands no earlier than the edge at which the SRAM latches that read. The walker makes
+at most one ``fr_`` push a bank a cycle.
+
+4.4 SRAM Timing and Clock Offset
+--------------------------------
+
+The SRAM read path binds the clock. The kit's figures for the two-port macros are given in the
+following table.
+
+==============================  ======================  ================
+Figure                          Slow (1.08 V, 125 C)    Fast (1.32 V)
+==============================  ======================  ================
+Clock to output                 6.56 to 6.86 ns         2.39 ns
+Setup of data and address       -0.92 to -0.20 ns
+Hold of data and address        0.85 to 1.04 ns         0.34 to 0.40 ns
+Minimum clock pulse             0.4 ns
+==============================  ======================  ================
+
+Every SRAM output is captured by a flip-flop beside its pins, with no logic between. Each SRAM clock
+pin is reached at least 0.8 ns (slow) and 0.35 ns (fast) ahead of the registers that drive and
+capture it. The read margin and the input hold follow, where T is the period, t_off the clock
+offset, U the uncertainty, t_co the SRAM clock to output, t_su and t_cq the setup and clock to
+output of the flip-flop (sg13g2_dfrbpq_1 with a 10 fF load) and t_h the SRAM input hold:
+
+::
+
+   Read margin, slow   T + t_off - U - 1.05 t_co - t_su
+                       8.333 + 0.80 - 0.25 - 1.05 x 6.86 - 0.10  =  1.58 ns
+                       8.333 + 0.00 - 0.25 - 1.05 x 6.86 - 0.10  =  0.78 ns   without the offset
+   Input hold, slow    t_off + t_cq - t_h - U_hold
+                       0.80 + 0.28 - 1.04 - 0.05                  =  -0.01 ns  before wire delay
+   Input hold, fast    0.35 + 0.13 - 0.40 - 0.05                  =   0.03 ns  before wire delay
+
+Without the offset a flip-flop beside the macro misses the input hold by about 0.7 ns at slow on
+about 50 pins of each macro, and the late kit bans the delay cells that would pad those paths. The
+offsets are therefore floors, and the clock tree must exceed them by enough to meet hold on every
+SRAM input without delay cells. A larger offset adds to the read margin and costs only the setup of
+the SRAM inputs, which keeps about 7 ns at the floor.
+
+5 Memories
+==========
+
+5.1 SRAMs
+---------
+
+The 19 SRAMs are listed in the following table. Port A writes and port B reads in each macro. The
+BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+==================  =================================  =====  ================  ========
+Use                 Macro                              Count  Size (um)         Level
+==================  =================================  =====  ================  ========
+Cell rows           RM_IHPSG13_2P_512x32_c2_bm_bist    16     685.49 x 219.77   erb_bank
+Context table       RM_IHPSG13_2P_256x32_c2_bm_bist    2      702.83 x 136.97   erb
+Completion queue    RM_IHPSG13_2P_256x32_c2_bm_bist    1      702.83 x 136.97   erb
+==================  =================================  =====  ================  ========
+
+The context table is a 64-bit word for each of the 256 contexts, with bits 31:0 in ``u_ctx_lo`` and
+bits 63:32 in ``u_ctx_hi``, addressed by the context index {class, source}. The completion queue
+``u_cq_ram`` holds four rings of 64 entries, one for each class, at address {class, pointer[5:0]}.
+
+5.2 Context Record
+------------------
+
+The context record ``ctx_t`` takes the low 58 bits of a context word, and bits 63:58 are written as
+zero. Its fields are given in the following table.
+
+======  ===========  ======================================================================
+Bits    Field        Content
+======  ===========  ======================================================================
+57:49   head         pointer of the packet's first cell
+48:43   head_bytes   bytes_m1 of the first cell
+42:34   tail         pointer of the last cell appended
+33:25   count_m1     cells in the packet minus one
+24:17   exp_seq      sequence number expected of the next cell
+16      error        packet marked in error, to be discarded
+15:0    stamp        time base in units of 256 unstalled cycles at the last append
+======  ===========  ======================================================================
+
+Whether a context is open is held in 256 valid bits in flip-flops, outside the SRAMs, so that a
+reset closes all contexts at once.
+
+5.3 Completion Entry
+--------------------
+
+The completion entry ``cq_entry_t`` takes the low 31 bits of a queue word, and bit 31 is written as
+zero. Its fields are given in the following table. The class is given by the ring.
+
+======  ===========  ======================================================================
+Bits    Field        Content
+======  ===========  ======================================================================
+30:22   head         pointer of the packet's first cell
+21:16   head_bytes   bytes_m1 of the first cell
+15:7    count_m1     cells in the packet minus one
+6:1     source       fabric source of the packet
+0       discard      free the chain without output
+======  ===========  ======================================================================
+
+5.4 Flip-Flop Memories
+----------------------
+
+The memories in flip-flops are listed in the following table. They are reset where a reset must
+empty them at once.
+
+==================  ==============  ==============================================  ==================
+Memory              Unit            Content                                         Reset
+==================  ==============  ==============================================  ==================
+Link memory         erb_bank_link   128 entries of next pointer (9 bits) and next   none
+                                    byte count (6 bits)
+
+Free list           erb_bank_free   FIFO of 128 cell indices of 7 bits              full, 0 to 127 in
+                                                                                    order
+
+Context valid       erb_append      256 bits, one a context                         all closed
+
+Ring pointers       erb_cq          read and write pointers and counts of four      empty
+                                    rings
+
+Egress FIFO         erb_egress      8 beats with sideband                           empty
+==================  ==============  ==============================================  ==================
+
+5.5 Field Widths
+----------------
+
+The widths of the pointer, count and stamp fields follow from the buffer and the timeout, as the
+following table derives.
+
+============  ======  ============================================================================
+Field         Width   Derivation
+============  ======  ============================================================================
+pointer       9       4 banks x 128 cells = 512 cells, held as {bank[1:0], cell[6:0]}
+
+count_m1      9       a packet holds 1 to 512 cells, the whole buffer at most, and the count minus
+                      one fits 0 to 511 without a tenth bit
+
+stamp         16      the TIMEOUT register counts 16 bits of units of 256 unstalled cycles, and
+                      the age (now - stamp) modulo 2^16 compares with it directly
+
+bytes         6       bytes_m1 of a cell, 0 to 63
+============  ======  ============================================================================
+
+Because ``MAX_CELLS`` is 9 bits, the longest packet that can be delivered is 511 cells, and a packet
+that fills the whole buffer is always discarded.
+
+6 Buffer Management
+===================
+
+6.1 Allocation
+--------------
+
+A free cell is popped from a bank's free list for each header that holds a credit. The allocator
+prefers a bank that no other link is writing, where a link counts as writing the bank of its last
+allocation for 18 cycles, and then the bank with the most free cells. It never chooses a bank with
+no known free cell. Up to four headers can arrive in one cycle, each bank pops at most once a cycle,
+and each link receives its cells in the order of its headers. Rows are written as they fill, with
+round-robin over the links at each bank.
+
+6.2 Credits
+-----------
+
+A link partner may start a cell only with a credit, and the allocator gives credits so that every
+accepted header finds a free cell and every completion finds a ring entry. The quantities of the
+credit rule are defined in the following table.
+
+=======  ========================================================================================
+Symbol   Quantity
+=======  ========================================================================================
+F        free cells known to the allocator, the sum of the banks' al_count less the pops not yet
+         reflected in it
+
+P        promised cells, the sum over the links of their outstanding credits
+
+R        reserved, P plus the cells in flight plus the timeout discards queued
+
+Q_k      free entries of ring k, counting an entry from its load into the queue's input register
+         at E3
+=======  ========================================================================================
+
+The credit rules are as follows:
+
+* At most one credit is given a cycle, by round-robin over the links whose outstanding count is below
+  their ``CREDIT_LIMIT``.
+* A credit is given only while F > P, and while Q_k > R for each class k.
+* A header on a link with outstanding credits moves one cell from promised to in flight and pops a
+  cell. A header on a link with none is dropped without allocation and counted, which keeps P from
+  going below zero.
+* A cell leaves flight at E3 of its grant, whatever the append decides. A timeout discard joins R when
+  the scanner queues it and leaves at E3 of its grant.
+* A core reset leaves no outstanding credit and nothing in flight.
+
+Since credits and discards are given only while Q_k > R, each ring keeps its entries plus R at 64 or
+below, so no completion write meets a full ring. With a limit of 4 bits, 0 to 15, four links promise
+at most 60 of the 64 entries of a ring. Idle links that hold all their credits then leave an empty
+ring 4 entries beyond R, and the scanner can still queue the discards that free a buffer filled by
+partial packets. A wider limit would let idle links hold every credit.
+
+6.3 Ring Capacity
+-----------------
+
+A class ring holds 64 entries, and complete packets of one class can fill it to 64 - R before
+credits stop. A cell is in flight for about 20 cycles, from its header to E3, and a link starts at
+most one cell every 18 cycles. Each busy link therefore has at most 2 cells in flight. With four
+busy links at a credit limit of 8, R reaches 4 x 8 + 4 x 2 = 40, and a ring holds about 24 complete
+packets before credits stop. The capacity is 64 packets at most, when no credit is outstanding.
+
+Because the check runs against all four rings, one full ring stops all links. A long packet of one
+class that is being walked can hold up one-cell packets of another class until their ring fills.
+Credits resume once the walker takes entries from that ring, and no entry is lost.
+
+6.4 Append Decisions
+--------------------
+
+The outcome of every cell that a receive port takes, and of every packet, is given in the following
+table. Open means that the context's valid bit is set, and seq, bytes_m1, sop and eop are the cell's
+header fields. From the CRC row on, the append engine decides at the grant, from the request's
+context copy K.
+
+===============================  ====================================================  ================
+Case                             Action                                                Counter
+===============================  ====================================================  ================
+Header without credit            cell ignored, no allocation, no prefetch, no append   NO_CREDIT
+
+Header inside a cell             the cut cell is freed like a CRC error, the header    CRC_ERRORS
+                                 starts a new cell
+
+CRC mismatch                     cell pushed back to its free list, context unchanged  CRC_ERRORS
+
+Closed, no sop                   cell freed without an append, context stays closed    CLOSED_DROPS
+
+Closed, sop                      context opened: head = tail = cell, head_bytes =      CELLS_IN
+                                 bytes_m1, count_m1 = 0, exp_seq = seq + 1, stamp =
+                                 now, error if bytes_m1 is not 63 and eop is clear
+
+Open, sop                        context marked in error, cell appended as below       CELLS_IN, ERRORS
+
+Open, no sop                     link entry of K.tail set to the cell with its         CELLS_IN
+                                 bytes_m1, tail = cell, count_m1 + 1, exp_seq = seq +
+                                 1, stamp = now, error if seq differs from exp_seq,
+                                 the count exceeds MAX_CELLS, or bytes_m1 is not 63
+                                 and eop is clear
+
+eop, after opening or appending  completion entry {head, head_bytes, count_m1,
+                                 source, discard = error} written to the ring of the
+                                 class, context closed
+
+Idle too long                    timeout discard as section 7 gives, context closed    TIMEOUTS
+===============================  ====================================================  ================
+
+``ERRORS`` counts a context once, at the cell that first marks it in error, including a context
+opened in error. The walker streams an entry without discard and counts it in ``PKTS_OUT``, and it
+frees the chain of an entry with discard without output and counts it in ``PKTS_DISCARDED``. Note
+that a lost eop cell also costs the next packet of its context, whose sop then arrives on an open
+context. The counters are specified in :doc:`interface`, section 5.3.
+
+6.5 Ordering and Ownership
+--------------------------
+
+Every cell index has one owner at a time: the free list, a receive port, a context chain, a
+completion entry or the walker. The following rules keep it so.
+
+* A cell's rows are all written before its append can make it visible. A receive port must have all
+  four rows accepted by the crossbar by the cycle after E1.
+* The walker reads no row of a packet before the packet's completion entry.
+* A cell is freed only after the SRAM has latched its last row read.
+* A cell without sop never links into a closed context, whose old tail may belong to another packet.
+* The walker takes one packet at a time and frees its cells in chain order. The order in which
+  packets leave is given in :doc:`interface`, section 4.3.
+
+The message model of :doc:`models` checks the ownership of each cell, the order within a context and
+freedom from deadlock under these rules.
+
+7 Timeout
+=========
+
+A 24-bit time base counts the core cycles in which egress is not stalled, where a stalled cycle has
+``eg_tvalid`` high and ``eg_tready`` low. Its low 8 bits make the unit of 256 unstalled cycles, and
+its high 16 bits (now) are stored as the stamp of a context at each append and opening. The
+``TIMEOUT`` register gives the timeout in these units, and 0 turns timeouts off. A core reset clears
+the time base.
+
+The scanner visits the contexts by round-robin, reading the context table only in cycles when no
+prefetch needs the read port. The prefetches take at most 4 of every 18 reads, so a pass over the
+256 contexts takes at most 256 x 18 / 14 = 330 cycles, and the scanner visits each context at least
+once in any 512 core cycles. The scanner queues a timeout for a context when it is open, (now -
+stamp) modulo 2^16 exceeds ``TIMEOUT``, and Q_k > R for its class k. At its grant, computed from the
+scanner's copy, it writes a completion entry with discard set and closes the context. A scanner
+request whose copy was changed by the broadcast before its grant is checked again at the grant and
+dropped if the context is no longer idle.
+
+With I the unstalled cycles since the grant that last stamped a context, the outcome is as follows.
+A context with I below 256 x TIMEOUT is never timed out. A context with I of at least 256 x
+(TIMEOUT+1) is timed out within 512 further core cycles, provided that its ring has Q_k > R.
+
+The least effective timeout is 16 units, or 4,096 unstalled cycles. A full buffer drains in 2,048
+beats (512 cells of 4 beats), and in an unstalled cycle the walker sends a beat whenever the buffer
+holds a complete packet. A packet that waits for its next cell only because egress is stalled does
+not age during the stall, and once egress moves its link receives credits as cells are freed. Its
+next cell therefore arrives within about 2,100 unstalled cycles (the drain, one cell time and the
+pipeline), so back-pressure alone never times out a packet.
+
+The age is taken modulo 2^16 units (about 140 ms). A context that a full ring keeps from timing out
+for that long appears young again and is timed out one wrap later.
+
+8 Clocks, Resets and Modes
+==========================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+======  ======  ==============================  ====================  ================================
+Clock   Port    Functional (func)               Scan shift (shift)    Contains
+======  ======  ==============================  ====================  ================================
+clk     clk     8.333 ns, core                  40 ns                 all units but the APB slave,
+                                                                      both levels
+
+pclk    pclk    20 ns, asynchronous to clk      40 ns                 APB slave and its half of the
+                                                                      handshake
+======  ======  ==============================  ====================  ================================
+
+Every crossing between the clocks passes through ``erb_sync`` (two stages) in a four-phase request
+and acknowledge handshake. Both clocks must run while either reset is asserted.
+
+8.2 Resets
+----------
+
+The reset ``rst_n`` resets the core domain and ``presetn`` the register port. Both are asserted
+asynchronously and released through ``erb_reset_sync`` (two stages). The effect of each reset alone
+is given in the following table.
+
+==============  ====================================================  ==============================
+Reset           Clears                                                Keeps
+==============  ====================================================  ==============================
+rst_n alone     the whole buffer: contexts closed, free lists full,   the pclk side of the register
+                rings empty, walker and egress FIFO empty, no credit  port
+                outstanding, nothing in flight, time base 0,
+                ``CREDIT_LIMIT``, ``TIMEOUT`` and ``MAX_CELLS`` at
+                their reset values, counters 0
+
+presetn alone   the APB slave, the pclk half of the handshake and     core registers, counters and
+                the pclk synchronizers                                all traffic
+==============  ====================================================  ==============================
+
+A core reset alone drops all partial packets and all complete packets not yet streamed, and it cuts
+a packet being streamed without ``eg_tlast``. It restarts the credits from zero. The link partners'
+credit counts and the traffic manager's packet state must therefore be restarted with ``rst_n``
+(:doc:`integration`, section 3). A partner that keeps s credits across the reset loses s cells after
+it. Each lost header is ignored if it arrives while the receive port is still in reset, and it is
+otherwise dropped and counted in ``NO_CREDIT`` of its link. A partner that resumes in mid-packet
+loses the rest of that packet as closed-context drops.
+
+An APB reset alone abandons an access in flight, and the core side finishes its half of the
+handshake on its own. The outcome of accesses near either reset, and of the first transfers after
+it, is specified in :doc:`interface`, section 7.
+
+8.3 Reset Release
+-----------------
+
+After ``rst_n`` rises, the domains leave reset in the order of the following table, counting rising
+edges of ``clk``. In ``test_mode`` both synchronizers pass the reset straight through.
+
+========  ================================================================================
+Edge      Event
+========  ================================================================================
+2 or 3    top-level core logic leaves reset, the third edge when the first sample resolves
+          late
+
+4 or 5    banks leave reset through their own synchronizer, two edges after the top
+
+next      bank free counts reported, al_count having been 0 in the first cycle after the
+          release
+
+then      first credits, one a cycle
+========  ================================================================================
+
+No credit is given before the banks report free cells, so no cell reaches a bank in reset. The
+register port's logic leaves reset 2 or 3 rising edges of ``pclk`` after ``presetn`` rises.
+
+8.4 Minimum Reset Lengths
+-------------------------
+
+A reset must last until every clock, pipeline and handshake that it clears has settled. Pipelines
+and memories in flip-flops are cleared asynchronously at the assertion, and the handshake between
+the clocks sets the length. For ``rst_n``, the register port must see the core reset and abandon its
+request before the core leaves reset, so that the core never acts on an abandoned request. The
+length is derived in the following table.
+
+========  ================================================================================
+Time      Step of rst_n
+========  ================================================================================
+40 ns     pclk synchronizer samples the core reset, one pclk period and one more for a
+          late sample
+
+20 ns     second synchronizer stage
+
+20 ns     register port abandons the access and lowers its request
+
+80 ns     minimum length of rst_n, 10 clk cycles
+========  ================================================================================
+
+For ``presetn``, the core must have lowered its acknowledge before the register port leaves reset.
+Otherwise the port's synchronizer, which restarts at zero, would take the old acknowledge as the
+answer to a new request. The length is derived in the following table.
+
+========  ================================================================================
+Time      Step of presetn
+========  ================================================================================
+25.0 ns   core synchronizer sees the request fall, two stages and one more for a late
+          sample
+
+8.3 ns    core finishes an access already under way
+
+8.3 ns    core lowers its acknowledge
+
+41.7 ns   sum
+
+60 ns     minimum length of presetn, rounded up to 3 pclk cycles
+========  ================================================================================
+
+When both resets are asserted, each must meet its own minimum, and they may be released in either
+order.
+
+8.5 Modes
+---------
+
+The modes are listed in the following table.
+
+=======  ========  =========  ============================  ========================================
+Mode     scan_en   test_mode  Clocks                        Use
+=======  ========  =========  ============================  ========================================
+func     0         0          clk 8.333 ns, pclk 20 ns      normal operation
+shift    1         1          clk and pclk 40 ns (25 MHz)   scan shift through the twelve chains
+=======  ========  =========  ============================  ========================================
+
+9 Floorplan
+===========
+
+The die is a 3:2 rectangle. The four banks are stacked from north to south, each facing the west
+strip with its write side and the east strip with its read side, and the sizes are derived from the
+areas at RTL freeze. The figures below are estimates, which the first synthesis replaces.
+
+9.1 Bank
+--------
+
+The four bank SRAMs stand in a row along the north edge in orientation R0, with their pins facing
+the logic band below. The bank's width is at least that row, and its height follows from its
+standard-cell area at the starting utilization:
+
+::
+
+   W_bank  =  4 x 685.49 um + 3 g + 2 e                 (at least 2,742 um)
+   H_bank  =  219.77 um + k + A_bank / (0.56 x W_bank)
+
+Here g is the spacing between SRAMs, e the edge margin, k the keep-out band below the SRAMs and
+A_bank the bank's standard-cell area. The estimate is 2,900 x 560 um (1.62 mm²), which leaves a
+logic band of about 330 um and corresponds to about 0.54 mm² of standard cells at 56%.
+
+9.2 Top
+-------
+
+The die stacks the banks with 20 um channels between them and between the banks and the strips. The
+strips hold the top's own cells at the banks' starting utilization, and the die then follows from
+one unknown, the bank width:
+
+::
+
+   H_die    =  4 H_bank + 3 x 20 um + 2 m
+   W_die    =  W_west + 20 um + W_bank + 20 um + W_east + 2 m
+   W_strip  =  (A_strip / 0.56 + A_sram + A_corridor) / (H_die - 2 m)
+   W_die    =  1.5 H_die
+
+Here m is the edge margin, A_strip the standard-cell area of a strip, A_sram its SRAM area (each
+256x32 macro covers 96,267 um²) and A_corridor its routing corridors. A wider bank makes the die
+wider and lower, and the 3:2 condition therefore has one solution. The estimates are given in the
+following table.
+
+================  ========================  ========================================================
+Item              Estimate                  Holds
+================  ========================  ========================================================
+Bank              2,900 x 560 um            four SRAMs in a row, logic band, link memory toward the
+                                            east end
+
+West strip        300 um wide               receive ports beside their links, allocator, crossbar,
+                                            append engine with the two context SRAMs, register port
+                                            in the south-west corner
+
+East strip        220 um wide               completion queue SRAM, walker, egress stage
+
+Channels          20 um                     completion writes, register signals and clock branches
+                                            from west to east
+
+Die               3,500 x 2,330 um          8.2 mm², ratio 1.50
+================  ========================  ========================================================
+
+Each top SRAM is turned so that its pins face the logic, and a routing corridor is kept beside it
+for the bank ports that it faces, because it blocks Metal1 to Metal4. The completion write crosses
+the die through a channel in one cycle, from its register in the append engine (E2) to the queue's
+input register in the east strip (E3).
+
+9.3 Pins
+--------
+
+The bank's pins are placed by group, as the following table gives.
+
+==============  ================================================================================
+Edge            Pins
+==============  ================================================================================
+west            write, link, allocation and drop ports (``wr_``, ``lk_``, ``al_``, ``dr_``)
+east            read, next-pointer and free ports (``rd_``, ``np_``, ``fr_``)
+south, middle   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+==============  ================================================================================
+
+The link memory lies toward the east end of the bank, beside the next-pointer pins, to keep the
+walker loop short. The top's ports are placed as :doc:`interface`, section 1 gives.
+
+10 Power Grid
+=============
+
+The bank routes on Metal1 to Metal5. Its grid uses Metal5 straps across the SRAMs' Metal4 supply
+pins and TopMetal1 straps, which are the bank's supply pins. The top also routes on TopMetal1, and
+its TopMetal2 straps run east to west over the whole die as chip power and join the banks' TopMetal1
+pins. Because the drops of the two levels add, the static IR-drop limit of 3% is shared as 1.5% at
+each level, the bank's measured from its TopMetal1 pins and the top's from TopMetal2 to those pins
+and to its own cells.
+
+11 Clock Tree and Scan
+======================
+
+Each bank's tree starts at its clock pin on the south edge. The top's tree starts at ``clk`` on the
+south edge and balances its own registers against the bank clock pins, using the insertion delay
+that the bank's timing view gives. SRAM clock pins are taken from the tree ahead of the leaves, with
+the offsets of section 4.4. The fanout limit of 8 holds on clock nets too. Clock gates are
+``sg13g2_slgcp_1`` behind ``erb_clock_gate``, with the test enable on ``scan_en``.
+
+Full scan gives each bank two chains and the top three on ``clk`` and one on ``pclk``. The twelve
+chains are given in the following table. No chain mixes clocks or ends on the first stage of a
+synchronizer.
+
+====================  ====================================  ======
+Chains                Level                                 Clock
+====================  ====================================  ======
+scan_in[2b+1:2b]      bank b (``u_bank0`` to ``u_bank3``)   clk
+scan_in[10:8]         erb                                   clk
+scan_in[11]           erb                                   pclk
+====================  ====================================  ======
+
+Each ``scan_out`` bit ends the chain of the same index.
+
+12 Late Kit and ECO
+===================
+
+Once the block signs off, the late kit is derived by script from the installed one. It bans
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_inv_1`` and
+``sg13g2_buf_1``, and scales the capacitance of Metal1 to Metal5 by 1.1 in the flow's layer RC and
+in the extraction rules. The ECO replaces banned cells and repairs timing on each signed-off routed
+database, the bank first and then the top with the bank's new views, against the same targets.
