@@ -409,7 +409,7 @@ after rst_n rises         links       A word sampled at the first three clk edge
 
 after rst_n rises         egress      ``eg_tvalid`` stays low until a packet is complete.
 
-after rst_n rises         APB         An access in progress when rst_n rises, or starting within 5
+after rst_n rises         APB         An access in progress when rst_n rises, or starting within 6
                                       pclk cycles after it, completes either with pslverr and no
                                       effect or normally. Later accesses complete normally, and the
                                       registers read their reset values until written.

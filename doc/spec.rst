@@ -683,46 +683,38 @@ register port's logic leaves reset 2 or 3 rising edges of ``pclk`` after ``prese
 8.4 Minimum Reset Lengths
 -------------------------
 
-A reset must last until every clock, pipeline and handshake that it clears has settled. Pipelines
-and memories in flip-flops are cleared asynchronously at the assertion, and the handshake between
-the clocks sets the length. For ``rst_n``, the register port must see the core reset and abandon its
-request before the core leaves reset, so that the core never acts on an abandoned request. The
-length is derived in the following table.
+Pipelines and memories in flip-flops are cleared asynchronously at the assertion, so the handshake
+between the clocks sets the length of each reset. The request and the acknowledge of the register
+port cross inverted, so a synchronizer that restarts at zero reads as "still raised" on both sides.
 
-========  ================================================================================
-Time      Step of rst_n
-========  ================================================================================
-40 ns     pclk synchronizer samples the core reset, one pclk period and one more for a
-          late sample
+After ``rst_n`` the core side of the register port starts in an arming state and serves no request
+until it has seen the request low. For this to hold, the register port must not raise a request from
+its stale view of the core after the arming state has sampled the request. The port can raise one
+up to two pclk periods (40 ns) after ``rst_n`` falls, and the arming sample is taken at the first clk
+edge after the core reset is released, at least the reset length plus two clk periods (16.7 ns)
+after the fall. The reset must therefore last at least 23.3 ns. The specified minimum is 80 ns (10
+clk cycles, 4 pclk cycles), which also lets the register port see the core reset, since its view of
+the core stays low for at least the reset length plus 41.7 ns.
 
-20 ns     second synchronizer stage
+For ``presetn`` the handshake sets no minimum. A request cut by the reset can still be served by the
+core within three clk cycles (25 ns), and the port's first real sample of the acknowledge comes at
+least three pclk cycles (60 ns) after the release, so the port always sees that acknowledge fall
+before it raises a new request. The specified minimum is 60 ns (3 pclk cycles), which holds the port
+in reset over both stages of its reset synchronizer.
 
-20 ns     register port abandons the access and lowers its request
+The following table gives the minimum lengths.
 
-80 ns     minimum length of rst_n, 10 clk cycles
-========  ================================================================================
+========  ==========  ======================================================================
+Reset     Minimum     Reason
+========  ==========  ======================================================================
+rst_n     80 ns       the arming sample of the register port (23.3 ns), with margin
 
-For ``presetn``, the core must have lowered its acknowledge before the register port leaves reset.
-Otherwise the port's synchronizer, which restarts at zero, would take the old acknowledge as the
-answer to a new request. The length is derived in the following table.
-
-========  ================================================================================
-Time      Step of presetn
-========  ================================================================================
-25.0 ns   core synchronizer sees the request fall, two stages and one more for a late
-          sample
-
-8.3 ns    core finishes an access already under way
-
-8.3 ns    core lowers its acknowledge
-
-41.7 ns   sum
-
-60 ns     minimum length of presetn, rounded up to 3 pclk cycles
-========  ================================================================================
+presetn   60 ns       the register port's two-stage reset synchronizer and one sample
+========  ==========  ======================================================================
 
 When both resets are asserted, each must meet its own minimum, and they may be released in either
-order.
+order. After ``rst_n`` rises, an access may complete with pslverr for up to 6 pclk cycles (2 clk, 3
+clk and 3 pclk cycles of synchronizers, and one more pclk cycle for a late sample, 122 ns).
 
 8.5 Modes
 ---------

@@ -251,19 +251,16 @@ module erb_apb
   // --------------------------------------------------------------------------
   // After a core reset the port side may still raise a request from its
   // stale view of core_ready, up to two pclk cycles after the reset asserts.
-  // Arming therefore lasts eight cycles and ends only with the request seen
-  // low, so that such a request is abandoned by the port side and never
-  // served. core_ready rises when arming ends.
+  // Arming ends only with the request seen low, so such a request is
+  // abandoned by the port side and never served. This holds when rst_n lasts
+  // at least 30 ns at the pin. core_ready rises when arming ends.
   typedef enum logic [1:0] {
     CORE_ARM  = 2'd0,
     CORE_IDLE = 2'd1,
     CORE_ACK  = 2'd2
   } core_state_t;
 
-  localparam logic [2:0] ARM_LAST = 3'd7;
-
   core_state_t core_state;
-  logic [2:0]  arm_count;
   logic        access;
   logic        access_error;
   logic        write_enable;
@@ -275,15 +272,12 @@ module erb_apb
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= CORE_ARM;
-      arm_count  <= '0;
       core_ready <= 1'b0;
       ack_n      <= 1'b1;
     end else begin
       case (core_state)
         CORE_ARM: begin
-          if (arm_count != ARM_LAST) begin
-            arm_count <= arm_count + 3'd1;
-          end else if (!request_up) begin
+          if (!request_up) begin
             core_state <= CORE_IDLE;
             core_ready <= 1'b1;
           end
