@@ -225,6 +225,38 @@ new cell's byte count with its pointer. The append-pipeline model and the messag
 :doc:`models` check these rules cycle by cycle, including the scanner and a context whose cells
 arrive on two links.
 
+The copies and the grant follow the rules of the following table, which the models settled.
+
+====  ==============================================================================================
+Rule  Statement
+====  ==============================================================================================
+A1    The read address register of a copy loads at edge A. The SRAM latches the read at A+1, the
+      capture flop loads at A+2 and the copy at A+3. A context write registered at edge G is
+      latched by the SRAM at G+1 and broadcast at G+1. The read returns every write with G at most
+      A-1, and the write with G equal to A collides. The copy therefore takes every broadcast of its
+      context from A+1 on, and a broadcast at A+3 wins over the capture.
+
+A2    The valid bit of a context is read and broadcast with its context word, so one read port of
+      the valid bits serves the five copies.
+
+A3    A grant computes from the request's copy, replaced by the context write register when that
+      register holds the same context. Without this, a second request granted in the cycle after
+      a write of its context would use the state before that write.
+
+A4    A port's copy also holds its waiting request, so the port's next prefetch waits until its
+      request is granted. The wait is at most four cycles, and the copy is ready about seven
+      cycles before the next E1.
+
+A5    No credit is given in a cycle in which the scanner queues a timeout, so that a credit and a
+      discard never both pass against the same reservation count.
+
+A6    A timeout whose context was written after the scanner read it is dropped at its grant. It
+      still leaves flight, since it was reserved.
+
+A7    A cell that is on the link when ``rst_n`` asserts is lost with its credit. A partner that
+      keeps its credits over a core reset has its extra headers dropped without credit and counted.
+====  ==============================================================================================
+
 4.2 Bank Ports
 --------------
 
@@ -581,10 +613,10 @@ its high 16 bits (now) are stored as the stamp of a context at each append and o
 ``TIMEOUT`` register gives the timeout in these units, and 0 turns timeouts off. A core reset clears
 the time base.
 
-The scanner visits the contexts by round-robin, reading the context table only in cycles when no
-prefetch needs the read port. The prefetches take at most 4 of every 18 reads, so a pass over the
-256 contexts takes at most 256 x 18 / 14 = 330 cycles, and the scanner visits each context at least
-once in any 512 core cycles. The scanner queues a timeout for a context when it is open, (now -
+The scanner visits the contexts by round-robin and reads one context every five cycles, only in
+cycles when no prefetch needs the read port. A pass over the 256 contexts takes 1,280 cycles on an
+idle block, and the prefetches take at most 4 of every 18 read cycles, so a pass takes at most 1,280
+x 18 / 14 = 1,646 cycles under full load. The scanner queues a timeout for a context when it is open, (now -
 stamp) modulo 2^16 exceeds ``TIMEOUT``, and Q_k > R for its class k. At its grant, computed from the
 scanner's copy, it writes a completion entry with discard set and closes the context. A scanner
 request whose copy was changed by the broadcast before its grant is checked again at the grant and
@@ -592,7 +624,8 @@ dropped if the context is no longer idle.
 
 With I the unstalled cycles since the grant that last stamped a context, the outcome is as follows.
 A context with I below 256 x TIMEOUT is never timed out. A context with I of at least 256 x
-(TIMEOUT+1) is timed out within 512 further core cycles, provided that its ring has Q_k > R.
+(TIMEOUT+1) is timed out within 1,700 further core cycles, provided that its ring has Q_k > R. Because the age is
+taken modulo 2^16 units, a ``TIMEOUT`` of 0xFFFF never fires.
 
 The least effective timeout is 16 units, or 4,096 unstalled cycles. A full buffer drains in 2,048
 beats (512 cells of 4 beats), and in an unstalled cycle the walker sends a beat whenever the buffer
