@@ -218,7 +218,7 @@ discarded never appear on the port.
 4.4 Latency
 -----------
 
-The walker and egress idle latency WALK_IDLE_LATENCY is @WALK_IDLE_LATENCY@ cycles. It is the count
+The walker and egress idle latency WALK_IDLE_LATENCY is 11 cycles. It is the count
 of edges from E4, at which the queue SRAM latches a completion entry, to the edge that loads
 ``eg_tvalid`` high with the packet's first beat, when the walker is idle and ``eg_tready`` is high.
 
