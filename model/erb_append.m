@@ -171,7 +171,7 @@ var
   resolving   : GARBAGE_NONE..GARBAGE_SEQ;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Common functions
 -- ----------------------------------------------------------------------------
 function class_of(x : context_t) : class_t;
 begin

@@ -186,6 +186,7 @@ package erb_model_pkg;
     bit          without_credit;
     bit          races_timeout;
     bit          stray;
+    longint      not_before;
 
     // The packet that a clean delivery of this cell's packet gives
     erb_packet   intended;
@@ -200,6 +201,7 @@ package erb_model_pkg;
       without_credit = 0;
       races_timeout  = 0;
       stray          = 0;
+      not_before     = 0;
       reserved       = 0;
       granted        = 0;
       header_cycle   = 0;

@@ -299,6 +299,7 @@ module erb_tb;
     if (link_queue[link].size() == 0) return 0;
     if (in_core_reset || cycle < header_block_until) return 0;
     item = link_queue[link][0];
+    if (cycle < item.not_before) return 0;
     if (item.stray) return 1;
     if (!item.without_credit && partner_credits[link] == 0) return 0;
     // A credit shown in this very cycle may or may not cover a header in it,
@@ -1404,6 +1405,24 @@ module erb_tb;
     while (model.loose[split_context] && cycle - start < WAIT_LIMIT) @(negedge clk);
     send_packet(0, split_context, 3, 20);
     send_packet(0, split_context, 1, 0);
+
+    // Second header swept across the append of the first cell
+    stop_generator();
+    wait_links_idle("two_links sweep");
+    for (int offset = 1; offset <= 24; offset++) begin
+      int       first_link = offset % 2;
+      bit [7:0] sweep_context = ctx_of(4 * (offset % 16), offset / 16);
+
+      start = cycle;
+      while ((dut_credits[0] == 0 || dut_credits[1] == 0) && cycle - start < WAIT_LIMIT) @(negedge clk);
+      list = make_packet(first_link, sweep_context, 2, rng.range(0, 63));
+      list[1].link       = 1 - first_link;
+      list[0].not_before = cycle + 2;
+      list[1].not_before = cycle + 2 + offset;
+      link_queue[first_link].push_back(list[0]);
+      link_queue[1 - first_link].push_back(list[1]);
+      wait_links_idle("two_links sweep");
+    end
     drain_and_check("two_links");
   endtask
 
@@ -1716,7 +1735,93 @@ module erb_tb;
     if (link_queue[2].size() != queued || queued == 0) error($sformatf("link 2 sent cells under a limit of 0 (%0d queued, %0d left)", queued, link_queue[2].size()));
     reg_write(REG_CREDIT_LIMIT + 8, LIMIT_RESET);
     run_cycles(500);
+    squeeze_one_bank();
     drain_and_check("credit_limit");
+  endtask
+
+  // One-cell packets for every credit held
+  task automatic spend_credits(int rounds, bit faults);
+    cell_list_t list;
+    int         cells;
+    int         sent = 0;
+    longint     start = cycle + 2;
+    for (int link = 0; link < LINKS; link++) begin
+      cells = partner_credits[link];
+      for (int index = 0; index < cells; index++) begin
+        list = make_packet(link, ctx_of((4 * (index + 3 * rounds) + link) % 64, 3 - link), 1,
+                           index == cells - 1 ? rng.range(0, 63) : 63);
+
+        // One link a few cycles behind the rest, so that its first row waits
+        // both for its late cell and for the rows of the others
+        if (index == 0) list[0].not_before = start + (link == rounds % 4 ? 1 + (rounds / 4) % 3 : 0);
+        if (faults && index == 0 && cells > 1 && (rounds + link) % 3 == 0) list[0].cut_after = 5 + 4 * (rounds % 3);
+        if (faults && index == 1 && (rounds + link) % 5 == 1) list[0].corrupt = 1;
+        push_cells(link, list);
+        sent++;
+      end
+    end
+    wait_links_idle("squeeze");
+    if (sent > 0) run_cycles(40);
+  endtask
+
+  // Egress held until the buffer is full, then released in short bursts. The
+  // links keep to their own banks while they send together, so each packet's
+  // cells share a bank, and after a burst the free cells often sit in one
+  // bank. Cells sent on all four links then meet there.
+  task automatic squeeze_one_bank();
+    bit [31:0] free_cells;
+    int        free_bank[4];
+    int        richest;
+    int        others;
+    int        rounds;
+
+    stop_generator();
+    wait_links_idle("squeeze");
+    wait_delivered("squeeze");
+
+    // Fill, and spend the credits left over
+    ready_mode = READY_LOW;
+    aligned    = 4'hF;
+    for (int round = 0; round < 7; round++) begin
+      for (int link = 0; link < LINKS; link++) send_packet(link, ctx_of(4 * round + link, link), 16, rng.range(0, 63));
+    end
+    wait_links_idle("squeeze fill");
+    run_cycles(40);
+    aligned = 4'h0;
+    for (int attempt = 0; attempt < 12; attempt++) spend_credits(attempt, 0);
+
+    // Bursts of egress, and four links into one bank
+    rounds = 0;
+    for (int burst = 0; burst < 200 && rounds < 16; burst++) begin
+      ready_mode = READY_HIGH;
+      run_cycles(4);
+      ready_mode = READY_LOW;
+      run_cycles(24);
+      reg_read(REG_FREE_CELLS, free_cells);
+      richest = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        free_bank[bank] = free_cells[8*bank +: 8];
+        if (free_bank[bank] > free_bank[richest]) richest = bank;
+      end
+      others = free_bank[0] + free_bank[1] + free_bank[2] + free_bank[3] - free_bank[richest];
+      if (others > 3) spend_credits(burst + 40, 0);
+      if (free_bank[richest] < 8 || others > 0) continue;
+
+      run_cycles(20);
+      if (trace) $display("cycle %0d: squeeze round %0d, credits %0d %0d %0d %0d", cycle, rounds,
+                          partner_credits[0], partner_credits[1], partner_credits[2], partner_credits[3]);
+      spend_credits(rounds, 1);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        run_cycles(60);
+        if (partner_credits[0] + partner_credits[1] + partner_credits[2] + partner_credits[3] == 0) break;
+        spend_credits(rounds + 16 * attempt + 20, 0);
+      end
+      rounds++;
+    end
+    $display("credit_limit: %0d rounds of four links into one bank", rounds);
+    if (rounds == 0) error("squeeze: the free cells never gathered in one bank");
+    aligned    = 4'h0;
+    ready_mode = READY_HIGH;
   endtask
 
   // ==========================================================================

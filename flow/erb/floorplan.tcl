@@ -1,0 +1,351 @@
+# ============================================================================
+# floorplan.tcl : top die, bank stack, strip SRAMs and edge pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    lassign [size_of $inst] width height
+    set area [expr {$area + $width * $height}]
+  }
+  return $area
+}
+
+# ----------------------------------------------------------------------------
+# Macros by name
+# ----------------------------------------------------------------------------
+set banks {}
+set context_srams {}
+set queue_sram ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[dict exists $hard_blocks $master]} {
+    lappend banks [list $name $inst]
+  } elseif {$master in $macros && [string match u_append.* $name]} {
+    lappend context_srams [list $name $inst]
+  } elseif {$master in $macros && [string match u_cq.* $name]} {
+    set queue_sram $inst
+  }
+}
+set banks [lmap pair [lsort -index 0 $banks] {lindex $pair 1}]
+set context_srams [lmap pair [lsort -index 0 $context_srams] {lindex $pair 1}]
+if {[llength $banks] != 4 || [llength $context_srams] != 2 || $queue_sram eq ""} {
+  utl::error FLW 140 "expected four banks, two context SRAMs and one queue SRAM"
+}
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+lassign [size_of $queue_sram] sram_width sram_height
+
+# ----------------------------------------------------------------------------
+# Strip areas
+# ----------------------------------------------------------------------------
+# Each cell is counted to the strip whose ports it reaches first, walking the
+# netlist from the ports on either side (fabric, register port, bank write
+# side and context SRAMs to the west; egress, bank read side and queue SRAM
+# to the east). Clock, reset and test nets are not walked.
+set side {}
+set front {west {} east {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(fab|apb_)} $name]} {
+    dict lappend front west [$bterm getNet]
+  } elseif {[regexp {^eg_} $name]} {
+    dict lappend front east [$bterm getNet]
+  }
+}
+foreach bank $banks {
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(wr_|lk_|al_|dr_)} $pin]} {
+      dict lappend front west $net
+    } elseif {[regexp {^(rd_|np_|fr_)} $pin]} {
+      dict lappend front east $net
+    }
+  }
+}
+foreach inst $context_srams {
+  dict set side $inst west
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      dict lappend front west [$iterm getNet]
+    }
+  }
+}
+dict set side $queue_sram east
+foreach iterm [$queue_sram getITerms] {
+  if {[$iterm getSigType] eq "SIGNAL"} {
+    dict lappend front east [$iterm getNet]
+  }
+}
+
+set walked {}
+while {[llength [dict get $front west]] || [llength [dict get $front east]]} {
+  set next {west {} east {}}
+  foreach strip {west east} {
+    foreach net [dict get $front $strip] {
+      if {$net eq "NULL" || [dict exists $walked $net]} continue
+      dict set walked $net 1
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $side $inst] || [[$inst getMaster] isBlock]} continue
+        dict set side $inst $strip
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL"} {
+            dict lappend next $strip [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+set west_cells {}
+set east_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[dict exists $side $inst] && [dict get $side $inst] eq "east"} {
+    lappend east_cells $inst
+  } else {
+    lappend west_cells $inst
+  }
+}
+set west_area [area_of $west_cells]
+set east_area [area_of $east_cells]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The banks stack north to south with channels between them. Each strip is as
+# wide as its cells need at the banks' starting utilization, with its SRAMs.
+set margin_x [expr {4 * $site_width}]
+set margin_y $row_height
+set core_height [snap [expr {4 * $bank_height + 3 * $bank_channel}] $row_height]
+set sram_area   [expr {$sram_width * $sram_height}]
+set west_width  [snap [expr {($west_area + 2 * $sram_area) / $utilization / $core_height}] $site_width]
+set east_width  [snap [expr {($east_area + $sram_area) / $utilization / $core_height}] $site_width]
+set east_width  [expr {max($east_width, [snap [expr {$sram_height + 2 * $sram_halo + 40}] $site_width])}]
+set bank_width  [snap $bank_width $site_width]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+# The die is a 3:2 rectangle. Width that the strips do not need at the
+# starting utilization is shared between them in proportion to their cells.
+set needed_width [expr {$west_width + $bank_width + $east_width + 2 * $margin_x}]
+set die_width    [snap [expr {1.5 * $die_height}] $site_width]
+if {$die_width < $needed_width} {
+  utl::warn FLW 120 [format "strips need %.1f um, more than the 3:2 width of %.1f um" $needed_width $die_width]
+  set die_width $needed_width
+} else {
+  set spare       [expr {$die_width - $needed_width}]
+  set west_share  [snap [expr {$spare * $west_area / ($west_area + $east_area)}] $site_width]
+  set west_width  [expr {$west_width + $west_share}]
+  set east_width  [expr {$die_width - 2 * $margin_x - $bank_width - $west_width}]
+}
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set bank_x  [expr {$margin_x + $west_width}]
+set bank_x2 [expr {$bank_x + $bank_width}]
+set core_top [expr {$die_height - $margin_y}]
+
+# ----------------------------------------------------------------------------
+# Bank stack
+# ----------------------------------------------------------------------------
+# u_bank0 stands at the north. Every bank keeps R0, so its write side faces
+# the west strip and its read side the east strip.
+set index 0
+foreach bank $banks {
+  set y [expr {$core_top - ($index + 1) * $bank_height - $index * $bank_channel}]
+  set y [expr {floor($y / $row_height) * $row_height}]
+  $bank setOrient R0
+  $bank setLocation [to_dbu $bank_x] [to_dbu $y]
+  $bank setPlacementStatus FIRM
+  incr index
+}
+
+# The channels keep no rows (the row halo covers them), so they carry wires
+# only. The placer is kept out of the whole bank column, channels and the
+# slivers above and below the stack included.
+create_blockage -region [list [expr {$bank_x - $row_halo}] $margin_y [expr {$bank_x2 + $row_halo}] $core_top]
+
+# The chip grid would leave short TopMetal1 stubs in the channels, which it
+# cannot join to anything, so TopMetal1 is kept out of them.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+for {set index 0} {$index < 3} {incr index} {
+  set upper [[lindex $banks $index] getBBox]
+  set lower [[lindex $banks [expr {$index + 1}]] getBBox]
+  odb::dbObstruction_create $block $top_metal1 [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
+}
+
+# ----------------------------------------------------------------------------
+# Strip SRAMs
+# ----------------------------------------------------------------------------
+# The context SRAMs stand against the banks' write side, turned so that their
+# pins face west into the append logic. A corridor between them and the banks
+# keeps room for the vias down to the bank ports behind them, which the top
+# reaches over the SRAMs on Metal5.
+set stack_height [expr {2 * $sram_width + $sram_halo}]
+set sram_x [expr {$bank_x - $sram_corridor - $sram_height}]
+set sram_y [expr {$margin_y + ($core_height - $stack_height) / 2}]
+foreach sram $context_srams {
+  set x [expr {floor($sram_x / $site_width) * $site_width}]
+  set y [expr {floor($sram_y / 0.005) * 0.005}]
+  $sram setOrient R270
+  $sram setLocation [to_dbu $x] [to_dbu $y]
+  $sram setPlacementStatus FIRM
+  set sram_y [expr {$sram_y + $sram_width + $sram_halo}]
+}
+odb::dbBlockage_create $block [to_dbu [expr {$sram_x + $sram_height}]] [to_dbu $margin_y] \
+  [to_dbu $bank_x] [to_dbu $core_top]
+
+# The queue SRAM stands at the south end of the east edge, its pins facing
+# west towards the walker and the banks' read side.
+set x [expr {floor(($die_width - $margin_x - $sram_height) / $site_width) * $site_width}]
+$queue_sram setOrient R270
+$queue_sram setLocation [to_dbu $x] [to_dbu $margin_y]
+$queue_sram setPlacementStatus FIRM
+
+foreach sram [concat $context_srams [list $queue_sram]] {
+  set box [$sram getBBox]
+  create_blockage -region [list \
+    [expr {max($margin_x, [$box xMin] / double($dbu) - $sram_halo)}] \
+    [expr {max($margin_y, [$box yMin] / double($dbu) - $sram_halo)}] \
+    [expr {min($die_width - $margin_x, [$box xMax] / double($dbu) + $sram_halo)}] \
+    [expr {min($core_top, [$box yMax] / double($dbu) + $sram_halo)}]]
+}
+
+# Rows are cut around the macros before any cell is fixed, since a row that
+# holds a fixed cell is left whole.
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width 20
+
+# ----------------------------------------------------------------------------
+# SRAM-side registers
+# ----------------------------------------------------------------------------
+puts "fixed [fix_sram_flops [concat $context_srams [list $queue_sram]] $sram_halo $sram_flop_slide] SRAM-side flops"
+
+# ----------------------------------------------------------------------------
+# Edge pins
+# ----------------------------------------------------------------------------
+proc ports_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+    lappend found {*}[lsort -dictionary $names]
+  }
+  return $found
+}
+
+proc place_row {names edge low high} {
+  set count [llength $names]
+  if {$count == 0} return
+  set grid [expr {$edge in {west east} ? $::track_y : $::track_x}]
+  set pitch [expr {floor(($high - $low) / ($count + 1) / $grid) * $grid}]
+  if {$pitch < 2 * $grid} {
+    utl::error FLW 141 "$count pins do not fit on the $edge edge"
+  }
+  set position [expr {ceil($low / $grid) * $grid}]
+  set index 0
+  foreach name $names {
+    set position [expr {$position + $pitch}]
+    switch $edge {
+      west  { set location [list 0 $position] }
+      east  { set location [list $::die_width $position] }
+      south { set location [list $position 0] }
+    }
+    if {$edge eq "south"} {
+      place_pin -pin_name $name -layer $::pin_layer_ns -location $location \
+        -pin_size {0.2 0.8} -force_to_die_boundary
+    } else {
+      set layer [lindex $::pin_layers_ew [expr {$index % [llength $::pin_layers_ew]}]]
+      place_pin -pin_name $name -layer $layer -location $location \
+        -pin_size {0.8 0.2} -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
+# Fabric links north to south, each in its own quarter of the west edge
+set quarter [expr {$core_height / 4}]
+for {set link 0} {$link < 4} {incr link} {
+  set top [expr {$core_top - $link * $quarter}]
+  place_row [ports_matching [list fab${link}_*]] west [expr {$top - $quarter + 10}] [expr {$top - 10}]
+}
+
+# Egress above the queue SRAM
+set queue_top [expr {[[$queue_sram getBBox] yMax] / double($dbu) + $sram_halo}]
+place_row [ports_matching {eg_*}] east [expr {$queue_top + 10}] [expr {$core_top - 10}]
+
+# Register port in the south-west corner, then clocks, resets and test
+set south_ports [ports_matching {pclk presetn apb_* clk rst_n scan_en test_mode scan_in* scan_out*}]
+place_row $south_ports south [expr {$margin_x + 10}] [expr {$margin_x + $west_width - 10}]
+
+# ----------------------------------------------------------------------------
+# Starting places
+# ----------------------------------------------------------------------------
+# The placer cannot keep a fence here (it counts every blocked area of the die
+# against a region), so each cell starts at a spread place in its own strip
+# and global placement begins from there. The spread is repeatable.
+set seed 12345
+proc spread {} {
+  set ::seed [expr {($::seed * 1103515245 + 12345) % 2147483648}]
+  return [expr {$::seed / 2147483648.0}]
+}
+set strip_boxes [dict create \
+  west [list [expr {$margin_x + 5}] [expr {$sram_x - $sram_halo - 5}]] \
+  east [list [expr {$bank_x2 + $row_halo + 5}] [expr {$die_width - $margin_x - $sram_height - $sram_halo - 5}]]]
+foreach strip {west east} {
+  lassign [dict get $strip_boxes $strip] x1 x2
+  foreach inst [set ${strip}_cells] {
+    if {[$inst isFixed]} continue
+    set x [expr {$x1 + [spread] * ($x2 - $x1)}]
+    set y [expr {$margin_y + [spread] * ($core_height - $row_height)}]
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set channel [open $out/strips.txt w]
+puts $channel [format "%-24s %12.0f" "west cell area um2" $west_area]
+puts $channel [format "%-24s %12.0f" "east cell area um2" $east_area]
+puts $channel [format "%-24s %12.1f" "west strip width um" $west_width]
+puts $channel [format "%-24s %12.1f" "east strip width um" $east_width]
+puts $channel [format "%-24s %12.4f" "west utilization" [expr {($west_area + 2 * $sram_area) / ($west_width * $core_height)}]]
+puts $channel [format "%-24s %12.4f" "east utilization" [expr {($east_area + $sram_area) / ($east_width * $core_height)}]]
+puts $channel [format "%-24s %12.3f" "aspect ratio" [expr {$die_width / $die_height}]]
+close $channel
+puts [exec cat $out/strips.txt]

@@ -1,0 +1,68 @@
+# ============================================================================
+# setup.tcl : erb top-level flow settings
+# ============================================================================
+
+set design       erb
+set sdc(func)    constraints/erb_func.sdc
+set sdc(shift)   constraints/erb_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The bank is a hardened block here, read through its abstract and its
+# timing views from the bank's own run.
+# The slang front end checks a black box's body too, so the bank's SRAM is
+# made known as well.
+set blackboxes   {erb_bank}
+set block_macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macros       {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set bank_views   $::env(BUILD)/erb_bank
+set hard_blocks  [list erb_bank [dict create \
+  lef  $bank_views/erb_bank.lef \
+  slow $bank_views/erb_bank_slow.lib \
+  fast $bank_views/erb_bank_fast.lib]]
+set clock_period 8.333
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Strip widths follow the measured cell areas at the banks' utilization.
+set utilization   0.56
+set bank_channel  20.0
+set edge_margin   2.0
+set sram_halo     12.0
+set row_halo      10.0
+set sram_corridor 24.0
+set sram_flop_slide 60.0
+set pin_layers_ew {Metal3 Metal5}
+set pin_layer_ns  Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pins       TopMetal2
+set rail_width        0.44
+set metal5_width      2.0
+set metal5_pitch      20.0
+set topmetal1_width   4.0
+set topmetal1_pitch   50.4
+set topmetal2_width   6.0
+set topmetal2_pitch   50.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set timing_driven   1
+set seeded_places   1
+set place_density   0.70
+set tie_fanout      8
+set scan_ports      {clk {8 9 10} pclk {11}}
+set scan_lane_width 40.0
+set scan_group_gap  200.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set layer_adjustment  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

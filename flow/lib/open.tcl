@@ -1,0 +1,284 @@
+# ============================================================================
+# open.tcl : OpenROAD session set-up for one level
+# ============================================================================
+
+set level $::env(LEVEL)
+set out   $::env(OUT)
+source flow/lib/kit.tcl
+source flow/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macros {
+  read_lef [sram_lef $master]
+}
+foreach {master view} $hard_blocks {
+  read_lef [dict get $view lef]
+}
+
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner $cell_lib($corner)
+  foreach master $macros {
+    read_liberty -corner $corner [sram_lib $master $corner]
+  }
+  foreach {master view} $hard_blocks {
+    if {[dict exists $view $corner] && [file exists [dict get $view $corner]]} {
+      read_liberty -corner $corner [dict get $view $corner]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+# Reads one mode's SDC and stops on any name that matches nothing.
+proc read_mode {mode} {
+  set log $::out/sdc_$mode.log
+  tee -file $log -quiet [list read_sdc $::sdc($mode)]
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set unmatched [regexp -all -line -inline {^.*(not found|matches nothing).*$} $text]
+  if {[llength $unmatched]} {
+    puts $text
+    utl::error FLW 101 "$::sdc($mode) names objects that do not exist"
+  }
+}
+
+proc set_routing_rc {} {
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+}
+
+# The placer reads layer adjustments too, and inflates cells for them, so the
+# routing ones are set only ahead of global routing.
+proc set_routing_adjustments {} {
+  foreach {layer adjustment} $::layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+# Row segments by row number, for quick lookups of where a cell may stand
+proc row_segments {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {int(round(([$box yMin] - [[$block getCoreArea] yMin]) / ($::row_height * $dbu)))}]
+    dict lappend rows $index [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [$row getOrient]]
+  }
+  return $rows
+}
+
+# The site on a row nearest to a point, in microns
+proc nearest_row_site {x y} {
+  if {![info exists ::rows]} {
+    set ::rows [row_segments]
+  }
+  set block [ord::get_db_block]
+  set origin [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
+  set index [expr {int(floor(($y - $origin) / $::row_height))}]
+  set best ""
+  for {set reach 0} {$reach < 2000} {incr reach} {
+    foreach row [list [expr {$index - $reach}] [expr {$index + $reach}]] {
+      if {![dict exists $::rows $row]} continue
+      foreach segment [dict get $::rows $row] {
+        lassign $segment x1 x2 row_y
+        set near_x [expr {min(max($x, $x1), $x2 - 4.0)}]
+        set distance [expr {abs($near_x - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+          set best [list $near_x $row_y $distance]
+        }
+      }
+    }
+    if {$best ne "" && [lindex $best 2] < ($reach - 1) * $::row_height} break
+  }
+  if {$best eq ""} {
+    return [list $x $y]
+  }
+  return [lrange $best 0 1]
+}
+
+# Repair buffers on a long net can land over a macro or in a channel, further
+# from any row than the legalizer searches. They are moved to the nearest row
+# first. Cells that end up inside a region (repair buffers, ties) belong to no
+# group, and the legalizer would push them out of the fence, so they join the
+# group of the region they stand in.
+proc settle_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    lassign [nearest_row_site [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] site_x site_y
+    set site_x [expr {round($site_x * $dbu)}]
+    set site_y [expr {round($site_y * $dbu)}]
+    if {abs($site_x - $x) + abs($site_y - $y) > 50 * $dbu} {
+      $inst setLocation $site_x $site_y
+      incr moved
+    }
+    if {[$inst getGroup] ne "NULL"} continue
+    set x $site_x
+    set y $site_y
+    foreach box $boxes {
+      lassign $box group x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  puts "settled $moved cells onto rows"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM-side registers
+# ----------------------------------------------------------------------------
+# The flops that drive A_DIN and capture B_DOUT are fixed next to their pins,
+# since the read path from the SRAM output has no margin for wire. Each flop
+# takes the free site nearest to its pin outside the halo, row by row away
+# from the pin edge; cells may not yet be placed, so only these flops count.
+proc fix_sram_flops {srams halo slide} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [row_segments]
+  set taken {}
+  set count 0
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set side [dict get {R0 south MX north R180 north MY south R90 east R270 west MXR90 east MYR90 west} [$sram getOrient]]
+    set flops {}
+    foreach iterm [$sram getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match A_DIN* $pin] && ![string match B_DOUT* $pin]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach other [$net getITerms] {
+        set flop [$other getInst]
+        if {$flop eq $sram || ![[$flop getMaster] isSequential] || [$flop isFixed]} continue
+        if {[string match A_DIN* $pin] ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend flops [list $flop [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        }
+      }
+    }
+    set key [expr {$side in {south north} ? 1 : 2}]
+    foreach entry [lsort -real -index $key $flops] {
+      lassign $entry flop pin_x pin_y
+      set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+      set spot [free_site $rows taken $box $side $halo $pin_x $pin_y $width $slide]
+      if {$spot eq ""} {
+        utl::warn FLW 113 "no site beside [$sram getName] for [$flop getName]"
+        continue
+      }
+      lassign $spot x y orient
+      $flop setOrient $orient
+      $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $flop setPlacementStatus FIRM
+      incr count
+    }
+  }
+  return $count
+}
+
+# The first free site for a flop beside an SRAM pin, in rows going away from
+# the pin edge, or an empty list
+proc free_site {rows taken_name box side halo pin_x pin_y width slide} {
+  upvar $taken_name taken
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set order [lsort -integer [dict keys $rows]]
+  switch $side {
+    south { set candidates [lreverse [lmap row $order {expr {[lindex [dict get $rows $row] 0 2] + $::row_height <= $y1 - $halo ? $row : [continue]}}]] }
+    north { set candidates [lmap row $order {expr {[lindex [dict get $rows $row] 0 2] >= $y2 + $halo ? $row : [continue]}}] }
+    default {
+      set near [lsort -real -index 1 [lmap row $order {list $row [expr {abs([lindex [dict get $rows $row] 0 2] - $pin_y)}]}]]
+      set candidates [lmap pair $near {lindex $pair 0}]
+    }
+  }
+  foreach row [lrange $candidates 0 11] {
+    set row_y [lindex [dict get $rows $row] 0 2]
+    switch $side {
+      west    { set want [expr {$x1 - $halo - $width}]; set step -$::site_width }
+      east    { set want [expr {$x2 + $halo}];          set step $::site_width }
+      default { set want [expr {$pin_x - $width / 2}];  set step $::site_width }
+    }
+    set want [expr {floor($want / $::site_width) * $::site_width}]
+    for {set moved 0.0} {$moved <= $slide} {set moved [expr {$moved + $::site_width}]} {
+      foreach x [list [expr {$want + ($side in {west east} ? $moved * ($step < 0 ? -1 : 1) : $moved)}] \
+                      [expr {$side in {west east} ? -1e9 : $want - $moved}]] {
+        if {$x < -1e8} continue
+        set inside 0
+        foreach segment [dict get $rows $row] {
+          lassign $segment sx1 sx2
+          if {$x >= $sx1 && $x + $width <= $sx2} {
+            set inside 1
+          }
+        }
+        if {!$inside} continue
+        set clash 0
+        foreach interval [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
+          lassign $interval tx1 tx2
+          if {$x < $tx2 && $x + $width > $tx1} {
+            set clash 1
+            break
+          }
+        }
+        if {$clash} continue
+        dict lappend taken $row [list $x [expr {$x + $width}]]
+        return [list $x $row_y [lindex [dict get $rows $row] 0 3]]
+      }
+    }
+  }
+  return {}
+}
+
+proc write_stage {name} {
+  write_db $::out/$name.odb
+}
+
+proc std_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isPad]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / $unit / $unit}]
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / $unit / $unit}]
+}

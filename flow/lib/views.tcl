@@ -1,0 +1,105 @@
+# ============================================================================
+# views.tcl : abstract and timing view of a hardened level
+# ============================================================================
+# One corner is loaded in each session, since a session with several gives
+# every view the slow corner's clock-to-output.
+set level  $::env(LEVEL)
+set out    $::env(OUT)
+set corner $::env(CORNER)
+source flow/lib/kit.tcl
+source flow/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macros {
+  read_lef [sram_lef $master]
+}
+read_liberty $cell_lib($corner)
+foreach master $macros {
+  read_liberty [sram_lib $master $corner]
+}
+read_db $out/$::env(STAGE).odb
+
+# The functional SDC leaves the clock port's driving cell out for views.
+set ::block_views 1
+read_sdc $sdc(func)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Bus bits are written with escaped brackets, which the top would read as
+# other pin names than its netlist's, so the escapes are dropped.
+proc unescape {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts -nonewline $channel [string map {"\\\[" "\[" "\\\]" "\]"} $text]
+  close $channel
+}
+
+# The model lists every bus bit as a pin of its own, and a netlist that
+# connects whole buses links to such a cell only through bus groups, so the
+# bits are gathered into one bus group for each port.
+proc bus_ports {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set head {}
+  set cell_lines {}
+  set scalars {}
+  set buses {}
+  set block {}
+  set name ""
+  foreach line $lines {
+    if {$name ne ""} {
+      lappend block $line
+      if {$line eq "    \}"} {
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+          dict set buses $base $bit $block
+        } else {
+          lappend scalars {*}$block
+        }
+        set name ""
+      }
+    } elseif {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+      set block [list $line]
+    } elseif {![llength $cell_lines] && ![regexp {^  cell } $line]} {
+      lappend head $line
+    } else {
+      lappend cell_lines $line
+    }
+  }
+  set cell_end [lsearch -exact $cell_lines "  \}"]
+  set types {}
+  set groups {}
+  dict for {base bits} $buses {
+    set width [dict size $bits]
+    lappend types "  type (bus_$base) \{" "    base_type : array;" "    data_type : bit;" \
+      "    bit_width : $width;" "    bit_from : [expr {$width - 1}];" "    bit_to : 0;" "    downto : true;" "  \}"
+    set first [lindex [dict get $bits 0] 1]
+    lappend groups "    bus(\"$base\") \{" "      bus_type : \"bus_$base\";" $first
+    foreach bit [lsort -integer [dict keys $bits]] {
+      foreach line [dict get $bits $bit] {
+        lappend groups "  $line"
+      }
+    }
+    lappend groups "    \}"
+  }
+  set text [concat $head $types [lrange $cell_lines 0 [expr {$cell_end - 1}]] $scalars $groups \
+    [lrange $cell_lines $cell_end end]]
+  set channel [open $file w]
+  puts -nonewline $channel [join $text "\n"]
+  close $channel
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+unescape $out/${design}_$corner.lib
+bus_ports $out/${design}_$corner.lib
+
+# The abstract blocks every layer that the level uses, over the whole outline,
+# so that the top routes around it.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  unescape $out/$design.lef
+}
