@@ -2,12 +2,13 @@
 # Makefile : implementation flow of the egress reassembly buffer
 # ============================================================================
 
-PYTHON   ?= python3
-YOSYS    ?= yosys
-OPENROAD ?= openroad
-SIGNOFF  ?= signoff
-THREADS  ?= 8
-BUILD    ?= build
+PYTHON     ?= python3
+PYTHON_EXE ?= python3
+YOSYS      ?= yosys
+OPENROAD   ?= openroad
+SIGNOFF    ?= signoff
+THREADS    ?= 8
+BUILD      ?= build
 
 # ----------------------------------------------------------------------------
 # Design inputs
@@ -195,3 +196,17 @@ model:
 	$(MAKE) -C model
 
 .PHONY: ci model
+
+# ----------------------------------------------------------------------------
+# Layout picture for README (committed with its generator)
+# ----------------------------------------------------------------------------
+PICTURE_STAGE ?= place
+
+picture: $(BUILD)/erb/$(PICTURE_STAGE).odb $(BUILD)/erb_bank/$(PICTURE_STAGE).odb
+	DB=$(BUILD)/erb_bank/$(PICTURE_STAGE).odb TXT=$(BUILD)/erb_bank/picture.txt \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/picture_dump.tcl > $(BUILD)/erb_bank/picture.log 2>&1
+	DB=$(BUILD)/erb/$(PICTURE_STAGE).odb TXT=$(BUILD)/erb/picture.txt BANK_LEF=$(BUILD)/erb_bank/erb_bank.lef \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/picture_dump.tcl > $(BUILD)/erb/picture.log 2>&1
+	$(PYTHON_EXE) scripts/picture.py $(BUILD)/erb/picture.txt $(BUILD)/erb_bank/picture.txt doc/img/erb_place.png 900
+
+.PHONY: picture

@@ -138,7 +138,29 @@ S3   With a wide credit limit, idle      moderate  CREDIT_LIMIT is 4 bits, at   
 
 The ownership rules that R2, R4 and R6 rely on also need every row of a cell to be written before
 its append makes it visible. The receive port asserts that all four rows are accepted by the
-crossbar by the cycle after E1.
+crossbar by the cycle after E0+4. They are then latched by the SRAM by E0+6, and the first read of
+the cell reaches the SRAM at E0+11 at the earliest.
+
+The models of :doc:`models` found two more cases, each of which became a rule of the specification
+and a bench case, as the following table shows.
+
+===  ==================================  ========  ==============================  ==============================
+ID   Failing case                        Severity  Fix                             Cover
+===  ==================================  ========  ==============================  ==============================
+M1   Link 1's sop cell of a closed       serious   A grant computes from the       model/erb_append.m, and
+     context is granted, and link 0's              context write register when it  +test=two_links, which sweeps
+     sop cell of the same context                  holds the same context (rule    the second header over 1 to
+     registers in the next cycle with              A3 of the specification).       24 cycles after the first.
+     the context still closed. It
+     reopens the context, and link 1's
+     cell is owned by nothing.
+
+M2   The scanner queues a timeout and a  serious   No credit is given in a cycle   model/erb_append.m, and
+     credit is given in the same cycle,            in which the scanner queues a   +test=ring_full, whose
+     both against the same reservation             timeout (rule A5).              timeouts fall due while a ring
+     count, so a ring can be claimed                                               is full.
+     once more than it holds.
+===  ==================================  ========  ==============================  ==============================
 
 2 Open Items
 ============

@@ -122,9 +122,11 @@ top's testbench.
 6 Hand-off Views
 ================
 
-The command ``make views`` builds the hand-off views from the routed databases. Every view exists
-for both levels (``erb_bank`` and ``erb``), once before the ECO and once after it. The views are
-listed in the following table.
+The hand-off views are built from the routed databases of both levels (``erb_bank`` and ``erb``),
+once before the ECO and once after it, and are listed in the following table. The flow does not
+route yet, so the make target ``views`` that will build them does not exist yet. Today the flow
+writes only the bank's placed LEF and its Liberty at three corners, which the top's floorplan and
+placement read.
 
 ==========  ====================================================================================
 View        Content

@@ -9,7 +9,9 @@ source flow/$level/setup.tcl
 # Targets
 # ----------------------------------------------------------------------------
 # Pin sides by prefix, macro orientations, chain counts and layers as the
-# specification and the floorplan plan give them.
+# specification and the floorplan plan give them. The strips may start up to
+# three points below the banks, because the 3:2 die gives them the width that
+# the bank stack leaves over.
 set targets {
   erb_bank {
     utilization 0.56 tolerance 0.01 keep_out 10.0 top_layer Metal5
@@ -17,7 +19,7 @@ set targets {
     sides {west {wr_ lk_ al_ dr_} east {rd_ np_ fr_} south_middle {clk rst_n scan_ test_mode}}
   }
   erb {
-    strip_tolerance 0.02 keep_out 10.0 top_layer TopMetal1 channel 30.0
+    strip_tolerance 0.03 keep_out 10.0 top_layer TopMetal1 channel 30.0
     chains {clk 3 pclk 1} block_chains 8
     sides {west {fab} east {eg_} south {apb_ pclk presetn clk rst_n scan_ test_mode}}
   }

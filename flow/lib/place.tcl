@@ -70,16 +70,20 @@ set tns [sta::total_negative_slack_cmd max]
 
 # A global route that is allowed to overflow gives the estimate at this
 # stage: the overflow summed over the congested cells of its report.
+# The router writes no report when nothing overflows.
 set_routing_adjustments
+file delete -force $out/place_congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/place_congestion.rpt
 set overflow 0
 set congested 0
-set channel [open $out/place_congestion.rpt]
-foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-  incr overflow $value
-  incr congested
+if {[file exists $out/place_congestion.rpt]} {
+  set channel [open $out/place_congestion.rpt]
+  foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+    incr overflow $value
+    incr congested
+  }
+  close $channel
 }
-close $channel
 
 set cells 0
 set buffers 0

@@ -1,0 +1,108 @@
+.. ============================================================================
+.. runs.rst : run table and records of the implementation
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Run Table
+===========
+
+Every run that decided something is listed in the following table. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derate and 250 ps setup uncertainty, with ideal clocks up to the clock
+tree. Overflow is the global-route estimate taken after placement. No run has reached detailed
+routing yet, so hold, DRC and the routed figures are not available.
+
+====  ==========  =============================  ========  =========  ======  =========  =====  ===========
+Run   Level       Stage reached                  WNS (ns)  TNS (ns)   Hold    Overflow   DRC    Cell area
+                                                                                                 (um2)
+====  ==========  =============================  ========  =========  ======  =========  =====  ===========
+P1    erb_bank    detailed placement, 378 um     -0.155    -0.671     n/a     n/a        n/a    290,582
+                  tall (cells over free area)
+P2    erb_bank    detailed placement, link       +0.057    0.000      n/a     32         n/a    290,701
+                  fence, SRAM flops fixed
+P3    erb         detailed placement, wirelength -2.345    -78.982    n/a     n/a        n/a    707,072
+                  driven
+P4    erb         detailed placement, timing     +0.077    0.000      n/a     12,802     n/a    712,905
+                  driven, 2.41:1 die
+P5    erb_bank    clock tree (P2)                -0.192    n/a        +0.047  n/a        n/a    n/a
+P6    erb_bank    detailed placement, 2,769 x    +0.096    0.000      n/a     32         n/a    288,992
+                  567 um at 55.9%
+P7    erb         detailed placement, 3:2 die    see 2.4   see 2.4    n/a     see 2.4    n/a    see 2.4
+====  ==========  =============================  ========  =========  ======  =========  =====  ===========
+
+2 Records
+=========
+
+2.1 P1 and P6: Bank Utilization
+-------------------------------
+
+The first bank floorplan counted 56% over the area left free by the SRAMs. With 262,689 um2 of
+cells after the scan swap, that gave a bank of 2,901 x 378 um and a logic band of about 150 um
+under the SRAM row. Stacked four times with 20 um channels, the top die came out at 3,805 x 1,580
+um, a 2.41:1 outline, where the specification asks for 3:2.
+
+The plan's bank of 2,900 x 560 um at 56% counts the SRAMs in the utilization, as the sign-off
+figure ``utilisation_pct`` does. The floorplan now divides cells and SRAMs together by 0.56, and the
+end margins of the SRAM row were cut from 72 um to 6 um, because the bank's pins sit in the logic
+band below the row. The bank is now 2,769.1 x 567.0 um at 55.9%, and the top die follows at
+3,504.5 x 2,336.0 um, which is exactly 3:2.
+
+========================  ===============  ===============
+Figure                    P1               P6
+========================  ===============  ===============
+Bank outline (um)         2,901.1 x 378.0  2,769.1 x 567.0
+Utilization, with SRAMs   80.6%            55.9%
+Density of free area      55.8%            27.8%
+Placed WNS (ns)           -0.155           +0.096
+Top die (um)              3,804.5 x 1,580  3,504.5 x 2,336
+Top aspect                2.41             1.50
+========================  ===============  ===============
+
+2.2 P2: Link Read Path and SRAM Flops
+-------------------------------------
+
+The bank's worst path runs from ``u_link.read_cell`` through the 128:1 read mux of the link memory
+to ``np_next`` and ``np_bytes``. The select fan-out tree and the wire of the mux dominate. Two
+placement steps closed it: a fence that holds the link memory and its read mux at the east end,
+beside the ``np_`` ports, and fixing the flops that drive ``A_DIN`` and capture ``B_DOUT`` in the
+rows under their SRAM pins, because the read path leaves no margin for wire after the SRAM's
+6.9 ns clock-to-output.
+
+2.3 P3 and P4: Top Placement
+----------------------------
+
+With wirelength-driven global placement, the walker and the completion queue logic were spread
+across the die, and the top missed by 2.345 ns (``cq_rd_class`` back to itself through the walker's
+class choice, and ``u_append.rr_q`` to ``cq_wr_entry``). Timing-driven global placement kept each
+unit together and met the period with +0.077 ns. The global-route estimate then showed 12,802
+overflowing edges. The bank abstract blocks every layer, so all west-east wiring uses the three
+channels, and the space beside the queue SRAM is crowded. This congestion is the next work at the
+top.
+
+2.4 P7: Top on the 3:2 Die
+--------------------------
+
+The top is placed again on the 3:2 die of section 2.1, with strips of 515.5 um (west) and 216.0 um
+(east) that start at 53.9% and 54.1%. The figures of this run are in README, with the commit
+that made them.
+
+2.5 P5: Bank Clock Tree
+-----------------------
+
+The tree builder put 21 buffers (about 2.1 ns) ahead of the register tree when asked for
+insertion-delay balancing, and setup fell to -1.33 ns. With ``-no_insertion_delay`` the SRAM clock
+pins lead their neighbouring flops by at least 2.18 ns (slow) and 1.04 ns (fast), against the
+0.8 ns and 0.35 ns that the specification needs, and WNS was -0.192 ns on the link read path.
+The lead is larger than needed and costs read margin on the capture side. It is not yet part of
+the flow's saved stages.
+
+2.6 Bench From a Random Start
+-----------------------------
+
+The run ``both_resets`` started from random state failed at the first clock edge with assertions
+in five units, among them the free list's double-free check. The simulator applies an asynchronous
+reset only at its edge, and a reset synchronizer whose random start value was already 0 gave no
+edge to the bank's reset. The bench now lowers both resets once before the first clock edge
+through the test-mode bypass, and every run passes.
