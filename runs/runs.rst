@@ -15,21 +15,20 @@ tree. Overflow is the global-route estimate taken after placement. No run has re
 routing yet, so hold, DRC and the routed figures are not available.
 
 ====  ==========  =============================  ========  =========  ======  =========  =====  ===========
-Run   Level       Stage reached                  WNS (ns)  TNS (ns)   Hold    Overflow   DRC    Cell area
-                                                                                                 (um2)
+Run   Level       Stage reached                  WNS (ns)  TNS (ns)   Hold    Overflow   DRC    Cells um2
 ====  ==========  =============================  ========  =========  ======  =========  =====  ===========
 P1    erb_bank    detailed placement, 378 um     -0.155    -0.671     n/a     n/a        n/a    290,582
                   tall (cells over free area)
 P2    erb_bank    detailed placement, link       +0.057    0.000      n/a     32         n/a    290,701
                   fence, SRAM flops fixed
-P3    erb         detailed placement, wirelength -2.345    -78.982    n/a     n/a        n/a    707,072
-                  driven
+P3    erb         detailed placement,            -2.345    -78.982    n/a     n/a        n/a    707,072
+                  wirelength driven
 P4    erb         detailed placement, timing     +0.077    0.000      n/a     12,802     n/a    712,905
                   driven, 2.41:1 die
 P5    erb_bank    clock tree (P2)                -0.192    n/a        +0.047  n/a        n/a    n/a
-P6    erb_bank    detailed placement, 2,769 x    +0.096    0.000      n/a     32         n/a    288,992
+P6    erb_bank    detailed placement, 2,769 x    +0.096    0.000      n/a     0          n/a    288,992
                   567 um at 55.9%
-P7    erb         detailed placement, 3:2 die    see 2.4   see 2.4    n/a     see 2.4    n/a    see 2.4
+P7    erb         detailed placement, 3:2 die    +0.17     0.000      n/a     see 2.4    n/a    733,927
 ====  ==========  =============================  ========  =========  ======  =========  =====  ===========
 
 2 Records
@@ -56,6 +55,7 @@ Bank outline (um)         2,901.1 x 378.0  2,769.1 x 567.0
 Utilization, with SRAMs   80.6%            55.9%
 Density of free area      55.8%            27.8%
 Placed WNS (ns)           -0.155           +0.096
+Overflow estimate         not taken        0
 Top die (um)              3,804.5 x 1,580  3,504.5 x 2,336
 Top aspect                2.41             1.50
 ========================  ===============  ===============
@@ -85,8 +85,10 @@ top.
 --------------------------
 
 The top is placed again on the 3:2 die of section 2.1, with strips of 515.5 um (west) and 216.0 um
-(east) that start at 53.9% and 54.1%. The figures of this run are in README, with the commit
-that made them.
+(east) that start at 53.9% and 54.1%. Timing repair took the worst slack from -0.368 ns (at
+``cq_wr_entry``) to +0.151 ns, and the placed report gives +0.17 ns at ``g_rx[1].u_rx.head_data``
+and ``cq_wr_valid``. The global-route estimate of overflow was still running when this record was
+written, so it is not given here.
 
 2.5 P5: Bank Clock Tree
 -----------------------

@@ -25,7 +25,7 @@ placement figures from `make place-erb` on it (runs P6 and P7 of `runs/runs.rst`
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.096 ns, top see P7, placed with ideal clocks | open: no clock tree or routing yet |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.096 ns, top +0.17 ns, placed with ideal clocks | open: no clock tree or routing yet |
 | Hold, fast corner, 50 ps | slack >= 0 | not measured | open |
 | Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | constrained; early sign-off passes | open until routed |
 | Egress outputs / ready input | 4.2 ns / 4.2 ns | constrained; early sign-off passes | open until routed |
@@ -48,12 +48,12 @@ Cell counts at the first synthesis and the first placement are given in the foll
 
 | Level | Synthesis | Placement (logic + buffers + ties) |
 |---|---|---|
-| erb_bank (each) | 9,285 + 677 buffers | 9,285 + 2,625 + 522 = 12,432 |
-| erb | 31,596 + 9,769 buffers | 31,596 + 7,053 + 617 = 39,266 (run P4) |
-| All (top and four banks) | | about 89,000 |
+| erb_bank (each) | 9,285 + 677 buffers | 9,285 + 2,625 + 522 = 12,432 (run P6) |
+| erb | 31,596 + 9,769 buffers | 39,961 in all (run P7), of them 7,749 buffers and inverters and 617 ties |
+| All (top and four banks) | | 89,689 |
 
 `CELLS_PER_BANK` stands at 128. The bank came out at 12,400 placed cells against 15,000 planned
-and the top at 39,300 against 14,000, so the total is about 89,000 against 74,000. At 96 cells a
+and the top at 40,000 against 14,000, so the total is 89,689 against 74,000. At 96 cells a
 bank the total would be about 81,000, which is nearer. The setting is held at 128 until the top's
 size has been worked down at RTL freeze, because the top's excess is the top's (the egress FIFO and
 the receive ports' row queues are the largest), and because the bench's bank-squeeze phase is sized
