@@ -31,7 +31,7 @@ placement figures from `make place-erb` on it (runs P6 and P7 of `runs/runs.rst`
 | Egress outputs / ready input | 4.2 ns / 4.2 ns | constrained; early sign-off passes | open until routed |
 | APB inputs and outputs | 8 ns | constrained; early sign-off passes | open until routed |
 | Partition starting utilization | 56% | 55.9% (cells and SRAMs over the core) | closed |
-| Top channels between partitions | at most 30 um | 20 um | closed |
+| Top channels between partitions | at most 30 um | 18.9 um (`make check-floorplan`) | closed |
 | Die outline | 3:2 | 3,504.5 x 2,336.0 um, 1.500 | closed |
 | Static IR drop per rail | 3% in all, 1.5% a level | not measured | open |
 | Append latency | at most 7 cycles | 7 (bench `workload`) | closed on RTL |
