@@ -1745,6 +1745,14 @@ module erb_tb;
     int         cells;
     int         sent = 0;
     longint     start = cycle + 2;
+    bit         burst = faults && rounds % 2 == 0;
+    bit [3:0]   cut_links;
+    case (rounds % 8)
+      0:       cut_links = 4'b1000;
+      2:       cut_links = 4'b1100;
+      4:       cut_links = 4'b1110;
+      default: cut_links = 4'b0110;
+    endcase
     for (int link = 0; link < LINKS; link++) begin
       cells = partner_credits[link];
       for (int index = 0; index < cells; index++) begin
@@ -1753,8 +1761,13 @@ module erb_tb;
 
         // One link a few cycles behind the rest, so that its first row waits
         // both for its late cell and for the rows of the others
-        if (index == 0) list[0].not_before = start + (link == rounds % 4 ? 1 + (rounds / 4) % 3 : 0);
+        if (index == 0) list[0].not_before = start + (link == rounds % 4 && !burst ? 1 + (rounds / 4) % 3 : 0);
         if (faults && index == 0 && cells > 1 && (rounds + link) % 3 == 0) list[0].cut_after = 5 + 4 * (rounds % 3);
+
+        // Some links cut their first cell at the header and start the next one
+        // at once. Its pointer then comes back behind the dropped ones, so two
+        // rows queue up in the port while the bank is busy.
+        if (burst && index == 0 && cells > 1 && cut_links[link]) list[0].cut_after = 1;
         if (faults && index == 1 && (rounds + link) % 5 == 1) list[0].corrupt = 1;
         push_cells(link, list);
         sent++;

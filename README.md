@@ -86,6 +86,11 @@ be a link to a cache folder.
 - The receive port refuses a header that comes less than about four cycles after the previous one
   on a malformed stream, and the allocator then keeps that credit as outstanding until the next core
   reset.
+- When all four links cut a cell short at its header in the same cycle while only one bank has free
+  cells, the second pointers return up to 9 cycles after their headers, and the receive port's
+  assertion that every row is accepted by E0+4 fires on link 0. The input is legal. Whether a row can
+  then reach its SRAM after the cell's first read is not yet analysed. The bench's squeeze phase cuts
+  cells on at most three links at once, so no run shows this yet.
 
 ## Documents
 
