@@ -80,7 +80,8 @@ be a link to a cache folder.
   yet) and the full `signoff run` of both levels.
 - Top routing congestion: the placed top shows a large global-route overflow estimate (run P4).
 - Mutants: 25 of 30 caught, one short of the bar. Five survivors sit in the receive port's spare
-  row slot, which no run fills yet. Four survivors appear to change no output (see `signoff/pending`).
+  row slot. The credit_limit run now fills that slot, yet they still pass. Four survivors appear to
+  change no output (see `signoff/pending`).
 - The late-kit derivation and the ECO of both levels.
 - `CELLS_PER_BANK` against the 74,000-cell size, as above.
 - The receive port refuses a header that comes less than about four cycles after the previous one
