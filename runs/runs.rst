@@ -28,7 +28,7 @@ P4    erb         detailed placement, timing     +0.077    0.000      n/a     12
 P5    erb_bank    clock tree (P2)                -0.192    n/a        +0.047  n/a        n/a    n/a
 P6    erb_bank    detailed placement, 2,769 x    +0.096    0.000      n/a     0          n/a    288,992
                   567 um at 55.9%
-P7    erb         detailed placement, 3:2 die    +0.17     0.000      n/a     see 2.4    n/a    733,927
+P7    erb         detailed placement, 3:2 die    +0.17     0.000      n/a     46,110     n/a    733,927
 ====  ==========  =============================  ========  =========  ======  =========  =====  ===========
 
 2 Records
@@ -87,8 +87,13 @@ top.
 The top is placed again on the 3:2 die of section 2.1, with strips of 515.5 um (west) and 216.0 um
 (east) that start at 53.9% and 54.1%. Timing repair took the worst slack from -0.368 ns (at
 ``cq_wr_entry``) to +0.151 ns, and the placed report gives +0.17 ns at ``g_rx[1].u_rx.head_data``
-and ``cq_wr_valid``. The global-route estimate of overflow was still running when this record was
-written, so it is not given here.
+and ``cq_wr_valid``. The global-route estimate took 75 minutes and reported overflow on 20,000
+cells, 46,110 in all, against 12,802 on the 2.41:1 die of run P4 (the report may stop at 20,000
+entries). The run then stopped while writing its summary, because the placement script was edited
+while OpenROAD was still reading it, so the database of this run was removed by make and must be
+rebuilt. The bank abstract blocks every routing layer, so all west-east wiring of the top crosses
+the three 18.9 um channels, and these now carry the wider banks' traffic over a taller die. The
+channels, the abstract's obstructions and the pin placement are the next work at the top.
 
 2.5 P5: Bank Clock Tree
 -----------------------

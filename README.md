@@ -78,7 +78,9 @@ be a link to a cache folder.
 
 - Clock trees of both levels in the flow, routing, GDS, hand-off views (`make views` is not there
   yet) and the full `signoff run` of both levels.
-- Top routing congestion: the placed top shows a large global-route overflow estimate (run P4).
+- Top routing congestion: the placed top on the 3:2 die shows a global-route overflow estimate of
+  46,110 (run P7), because the bank abstract blocks every layer and all west-east wiring crosses the
+  three 18.9 um channels. Detailed routing cannot start until this is resolved.
 - Mutants: 25 of 30 caught, one short of the bar. Five survivors sit in the receive port's spare
   row slot. The credit_limit run now fills that slot, yet they still pass. Four survivors appear to
   change no output (see `signoff/pending`).
