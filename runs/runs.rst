@@ -100,9 +100,9 @@ channels, the abstract's obstructions and the pin placement are the next work at
 
 The tree builder put 21 buffers (about 2.1 ns) ahead of the register tree when asked for
 insertion-delay balancing, and setup fell to -1.33 ns. With ``-no_insertion_delay`` the SRAM clock
-pins lead their neighbouring flops by at least 2.18 ns (slow) and 1.04 ns (fast), against the
+pins are reached at least 2.18 ns (slow) and 1.04 ns (fast) ahead of their neighbouring flops, against the
 0.8 ns and 0.35 ns that the specification needs, and WNS was -0.192 ns on the link read path.
-The lead is larger than needed and costs read margin on the capture side. It is not yet part of
+The offset is larger than needed and costs read margin on the capture side. It is not yet part of
 the flow's saved stages.
 
 2.6 Bench From a Random Start
