@@ -127,7 +127,7 @@ CHECK_STAGE ?= place
 $(eval $(call level_rules,erb_bank,))
 $(eval $(call level_rules,erb,$(bank_views)))
 
-# The top's tree leads each bank by the insertion delay of the bank's tree,
+# The top's tree runs ahead of each bank by the insertion delay of the bank's tree,
 # and its strips are held to the bank's starting utilization.
 $(BUILD)/erb/cts.hash: $(BUILD)/erb_bank/cts.odb
 check-floorplan-erb: $(BUILD)/erb_bank/floorplan.odb
