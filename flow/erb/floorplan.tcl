@@ -139,19 +139,22 @@ set east_area [area_of $east_cells]
 # need at the banks' starting utilization. For a core height H the strips
 # take (west + east) / utilization / H of width, so the 3:2 rule
 # 1.5 (H + 2 margin_y) = 2 margin_x + bank width + strip width is a quadratic
-# in H. The height that the bank stack leaves over is a routing band.
+# in H. The context SRAMs stand in the band under the bank stack, so they are
+# left out of the west strip, and the band must hold one SRAM, its halo,
+# the rows of its capture flops and the row halo of u_bank3.
 set margin_x     [expr {4 * $site_width}]
 set margin_y     $row_height
 set sram_area    [expr {$sram_width * $sram_height}]
-set west_need    [expr {($west_area + 2 * $sram_area) / $utilization}]
+set west_need    [expr {$west_area / $utilization}]
 set east_need    [expr {($east_area + $sram_area) / $utilization}]
 set bank_width   [snap $bank_width $site_width]
 set channel_rows [expr {round($bank_channel / $row_height)}]
 set bank_stack   [expr {4 * $bank_height + 3 * $channel_rows * $row_height}]
+set band_need    [expr {$sram_height + $sram_halo + $band_rows * $row_height + $row_halo}]
 
 set linear      [expr {3 * $margin_y - 2 * $margin_x - $bank_width}]
 set core_height [expr {(sqrt($linear * $linear + 6 * ($west_need + $east_need)) - $linear) / 3}]
-set core_height [snap [expr {max($core_height, $bank_stack)}] $row_height]
+set core_height [snap [expr {max($core_height, $bank_stack + $band_need)}] $row_height]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 set die_width   [snap [expr {1.5 * $die_height}] $site_width]
 
@@ -181,9 +184,9 @@ set core_top [expr {$die_height - $margin_y}]
 # ----------------------------------------------------------------------------
 # u_bank0 stands at the north edge of the core. Every bank keeps R0, so its
 # write side faces the west strip and its read side the east strip. The band
-# below u_bank3 holds the wires to its south pins and the crossings between
-# the south ends of the strips, where the register port, the test ports and
-# the queue SRAM stand.
+# below u_bank3 holds the context SRAMs, the wires to its south pins and the
+# crossings between the south ends of the strips, where the register port,
+# the test ports and the queue SRAM stand.
 set index 0
 foreach bank $banks {
   set y [expr {$core_top - ($index + 1) * $bank_height - $index * $channel_rows * $row_height}]
@@ -193,37 +196,40 @@ foreach bank $banks {
   $bank setPlacementStatus FIRM
   incr index
 }
+set band_top [expr {$y - $row_halo}]
 
-# The channels and the band keep no rows, so they carry wires only. The placer
-# is kept out of the whole bank column.
-create_blockage -region [list [expr {$bank_x - $row_halo}] $margin_y [expr {$bank_x2 + $row_halo}] $core_top]
+# Band SRAMs
+set sram_east [expr {$bank_x + 2 * $sram_width + 2 * $sram_halo}]
+
+# The channels keep no rows, so they carry wires only. The placer is kept out
+# of the bank stack and of the band east of the context SRAMs.
+create_blockage -region [list [expr {$bank_x - $row_halo}] $band_top [expr {$bank_x2 + $row_halo}] $core_top]
+create_blockage -region [list $sram_east $margin_y [expr {$bank_x2 + $row_halo}] $band_top]
 
 # The chip grid would leave short TopMetal1 stubs in the channels and the
-# band, which it cannot join to anything, so TopMetal1 is kept out of the
-# bank column.
+# empty part of the band, which it cannot join to anything, so TopMetal1 is
+# kept out of them while the grid is built. Over the context SRAMs it stays,
+# because their Metal5 straps reach the grid only through it.
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
-odb::dbObstruction_create $block $top_metal1 [to_dbu $bank_x] [to_dbu $margin_y] [to_dbu $bank_x2] [to_dbu $core_top]
+odb::dbObstruction_create $block $top_metal1 [to_dbu $bank_x] [to_dbu $band_top] [to_dbu $bank_x2] [to_dbu $core_top]
+odb::dbObstruction_create $block $top_metal1 [to_dbu $sram_east] [to_dbu $margin_y] [to_dbu $bank_x2] [to_dbu $band_top]
 
 # ----------------------------------------------------------------------------
-# Strip SRAMs
+# SRAMs
 # ----------------------------------------------------------------------------
-# The context SRAMs stand against the banks' write side, turned so that their
-# pins face west into the append logic. A corridor between them and the banks
-# keeps room for the vias down to the bank ports behind them, which the top
-# reaches over the SRAMs on Metal5.
-set stack_height [expr {2 * $sram_width + $sram_halo}]
-set sram_x [expr {$bank_x - $sram_corridor - $sram_height}]
-set sram_y [expr {$margin_y + ($core_height - $stack_height) / 2}]
+# The context SRAMs stand side by side on the south edge of the band, from
+# the west end of the bank column, with their pins facing north. Their
+# capture flops take the band rows above them, and those rows run on into
+# the west strip, where the append logic lies. This leaves Metal2 and
+# Metal4 of the west strip free over its whole height.
+set sram_x $bank_x
 foreach sram $context_srams {
   set x [expr {floor($sram_x / $site_width) * $site_width}]
-  set y [expr {floor($sram_y / 0.005) * 0.005}]
-  $sram setOrient R270
-  $sram setLocation [to_dbu $x] [to_dbu $y]
+  $sram setOrient MX
+  $sram setLocation [to_dbu $x] [to_dbu $margin_y]
   $sram setPlacementStatus FIRM
-  set sram_y [expr {$sram_y + $sram_width + $sram_halo}]
+  set sram_x [expr {$sram_x + $sram_width + $sram_halo}]
 }
-odb::dbBlockage_create $block [to_dbu [expr {$sram_x + $sram_height}]] [to_dbu $margin_y] \
-  [to_dbu $bank_x] [to_dbu $core_top]
 
 # The queue SRAM stands at the south end of the east edge, its pins facing
 # west towards the walker and the banks' read side.
@@ -245,13 +251,17 @@ foreach sram [concat $context_srams [list $queue_sram]] {
 # holds a fixed cell is left whole.
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width 20
 
-# The band below the stack touches no macro, so its rows run across the bank
-# column. They are cut back to the strips, because the legalizer would
-# otherwise take a repair buffer onto a row that the blockage leaves unusable.
-set cut_x1 [to_dbu [expr {$bank_x - $row_halo}]]
+# The rows of the band run across the bank column. They are cut back to the
+# strips, but for the part over the context SRAMs, because the legalizer
+# would otherwise take a repair buffer onto a row that the blockage leaves
+# unusable.
 set cut_x2 [to_dbu [expr {$bank_x2 + $row_halo}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
+  set cut_x1 [to_dbu [expr {$bank_x - $row_halo}]]
+  if {[$box yMax] <= [to_dbu $band_top]} {
+    set cut_x1 [to_dbu $sram_east]
+  }
   if {[$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} continue
   set site  [$row getSite]
   set pitch [$site getWidth]
@@ -262,7 +272,7 @@ foreach row [$block getRows] {
   set y  [$box yMin]
   odb::dbRow_destroy $row
   set west_sites [expr {($cut_x1 - $x1) / $pitch}]
-  if {$west_sites > 0} {
+  if {$west_sites * $pitch >= [to_dbu 20.0]} {
     odb::dbRow_create $block ${name}_west $site $x1 $y $orient HORIZONTAL $west_sites $pitch
   }
   set east_x [expr {$x1 + (($cut_x2 - $x1 + $pitch - 1) / $pitch) * $pitch}]
@@ -350,7 +360,7 @@ proc spread {} {
   return [expr {$::seed / 2147483648.0}]
 }
 set strip_boxes [dict create \
-  west [list [expr {$margin_x + 5}] [expr {$sram_x - $sram_halo - 5}]] \
+  west [list [expr {$margin_x + 5}] [expr {$bank_x - $row_halo - 5}]] \
   east [list [expr {$bank_x2 + $row_halo + 5}] [expr {$die_width - $margin_x - $sram_height - $sram_halo - 5}]]]
 foreach strip {west east} {
   lassign [dict get $strip_boxes $strip] x1 x2
@@ -371,7 +381,8 @@ puts $channel [format "%-24s %12.0f" "west cell area um2" $west_area]
 puts $channel [format "%-24s %12.0f" "east cell area um2" $east_area]
 puts $channel [format "%-24s %12.1f" "west strip width um" $west_width]
 puts $channel [format "%-24s %12.1f" "east strip width um" $east_width]
-puts $channel [format "%-24s %12.4f" "west utilization" [expr {($west_area + 2 * $sram_area) / ($west_width * $core_height)}]]
+puts $channel [format "%-24s %12.1f" "band height um" [expr {$band_top + $row_halo - $margin_y}]]
+puts $channel [format "%-24s %12.4f" "west utilization" [expr {$west_area / ($west_width * $core_height)}]]
 puts $channel [format "%-24s %12.4f" "east utilization" [expr {($east_area + $sram_area) / ($east_width * $core_height)}]]
 puts $channel [format "%-24s %12.3f" "aspect ratio" [expr {$die_width / $die_height}]]
 close $channel

@@ -33,7 +33,7 @@ set bank_channel  20.0
 set edge_margin   2.0
 set sram_halo     12.0
 set row_halo      10.0
-set sram_corridor 24.0
+set band_rows     5
 set sram_flop_slide 60.0
 set pin_layers_ew {Metal3 Metal5}
 set pin_layer_ns  Metal2
@@ -66,6 +66,7 @@ set scan_group_gap  200.0
 # ----------------------------------------------------------------------------
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+set global_route_top_layer TopMetal2
 set layer_adjustment  {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Diodes at the partition edge: "inputs" beside the first gate of each input,

@@ -80,7 +80,19 @@ proc set_routing_rc {} {
   dict for {corner scale} $::rc_scale {
     set_layer_rc -corner $corner -layer TopMetal1 -resistance $resistance -capacitance [expr {$capacitance * $scale}]
   }
-  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+  set_routing_layers -signal $::min_routing_layer-[global_route_top]
+}
+
+# The global router closes its top layer over a block whose layer below is
+# obstructed, even where the block leaves the top layer free. A level that
+# routes across its blocks names one layer more for the global router, which
+# gets no capacity there, and the detailed router stops at the level's own
+# top layer.
+proc global_route_top {} {
+  if {[info exists ::global_route_top_layer]} {
+    return $::global_route_top_layer
+  }
+  return $::max_routing_layer
 }
 
 # The placer reads layer adjustments too, and inflates cells for them, so the
@@ -88,6 +100,9 @@ proc set_routing_rc {} {
 proc set_routing_adjustments {} {
   foreach {layer adjustment} $::layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[global_route_top] ne $::max_routing_layer} {
+    set_global_routing_layer_adjustment [global_route_top] 1.0
   }
 }
 

@@ -80,6 +80,16 @@ if {[llength $hard_blocks]} {
 
 pdngen
 
+# The floorplan keeps the chip grid's TopMetal1 off the blocks with
+# obstructions. With the grid built they are removed, so that signals can
+# cross the blocks on TopMetal1 between the blocks' own straps.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $top_metal1} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

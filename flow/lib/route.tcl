@@ -9,7 +9,7 @@ read_guides $out/grt.guide
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -top_routing_layer $max_routing_layer -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas on the routed wires
@@ -19,7 +19,7 @@ detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
 set rounds 0
 while {$rounds < 5 && [check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -top_routing_layer $max_routing_layer -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
   incr rounds
 }
 check_antennas -report_file $out/route_antenna.rpt

@@ -117,4 +117,34 @@ bus_ports $out/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   unescape $out/$design.lef
+
+  # The supply straps above the routing layers are the level's only shapes
+  # on their layer, and the abstract gives them as pins. Their layer is left
+  # out of the obstruction, so that the top can route across the block
+  # between the straps.
+  set tech [ord::get_db_tech]
+  if {[[$tech findLayer $supply_pins] getRoutingLevel] > [[$tech findLayer $max_routing_layer] getRoutingLevel]} {
+    set channel [open $out/$design.lef]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set in_obs 0
+    set dropping 0
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set dropping 0
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line match layer]} {
+        set dropping [expr {$layer eq $supply_pins}]
+      }
+      if {!$dropping || !$in_obs} {
+        lappend kept $line
+      }
+    }
+    set channel [open $out/$design.lef w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+  }
 }
