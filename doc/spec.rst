@@ -838,30 +838,36 @@ the free area that its cells take of the cell area.
 
 The bank stack stands between the strips with ``u_bank0`` at the north edge of the core. The
 channels between the banks are 18.9 um, five rows. They keep no rows and carry wires only, and the
-placer is kept out of the whole bank column. The strips hold the top's cells and SRAMs at the banks'
-utilization. Because the bank keeps the width of its SRAM row, the 3:2 condition is solved for the
-core height H:
+placer is kept out of the bank column above the band. The two context SRAMs stand side by side in a
+band under ``u_bank3``, from the west end of the bank column, in MX with their pins facing north onto
+five rows of capture flops. Those rows run on into the west strip, where the append logic lies. The
+strips hold the other cells and the queue SRAM. Because the bank keeps the width of its SRAM row,
+the 3:2 condition is solved for the core height H:
 
 ::
 
-   N_west  =  (A_west + 2 A_sram) / 0.56
+   N_west  =  A_west / 0.56
    N_east  =  (A_east + A_sram) / 0.56
    W_die   =  2 m_x + W_bank + (N_west + N_east) / H
    W_die   =  1.5 (H + 2 m_y)
 
 The two conditions give 1.5 H² + (3 m_y - 2 m_x - W_bank) H - (N_west + N_east) = 0. Its root is
-rounded up to whole rows, and the core is never lower than the bank stack. The strips share the
-width that the bank column leaves in the ratio of N_west to N_east. Here A_sram is the 96,267 um² of
-one 256x32 macro, and A_west and A_east are the cell areas of the strips, 454,173 and 175,870 um² in
-run P10. Each cell is counted to the strip whose ports it reaches first in the netlist, walking from
-the fabric and register ports, the bank write side and the context SRAMs to the west, and from the
-egress ports, the bank read side and the queue SRAM to the east.
+rounded up to whole rows, and the core is never lower than the bank stack and the band. The strips
+share the width that the bank column leaves in the ratio of N_west to N_east. Here A_sram is the
+96,267 um² of one 256x32 macro, and A_west and A_east are the cell areas of the strips, 454,906 and
+175,951 um² in run P14. Each cell is counted to the strip whose ports it reaches first in the
+netlist, walking from the fabric and register ports, the bank write side and the context SRAMs to
+the west, and from the egress ports, the bank read side and the queue SRAM to the east.
 
-The root lies above the bank stack, so the height left over forms a band under ``u_bank3``. The band
-carries the wires to that bank's south pins and the crossings between the south ends of the strips.
-Its rows are cut back to the strips, so that no repair buffer is legalized into the bank column. The
-strips start slightly below 56% because of the rounding to rows and sites. The sizes are given in
-the following table.
+The band must hold one SRAM (137.0 um), its 12 um halo, the five flop rows and the row halo of
+``u_bank3``, 177.7 um in all. The root leaves much less, so the stack and the band set the core
+height, and the strips start at 40% instead of the banks' 56%. The band east of the SRAMs keeps no
+rows and carries the wires to the south pins of ``u_bank3`` and the crossings between the south ends
+of the strips. With the context SRAMs in the west strip instead, the die was 3,487.2 x 2,324.7 um
+(8.11 mm²) with the strips at 55.5%, but the global route overflowed by 9,601 (run P10) and, with
+TopMetal1 opened over the banks, still by 3,715 (run P13), because the SRAMs took Metal2 and Metal4
+over 137 um of the strip's 503 um where about 1,100 nets cross each horizontal cut. The band costs
+3.2% of die area. The sizes are given in the following table.
 
 ============  ==========================  ==========================================================
 Item          Size                        Holds
@@ -869,28 +875,24 @@ Item          Size                        Holds
 Bank          2,769.1 x 529.2 um, 56.1%   four SRAMs in a row, logic band, link memory at the east
               (run B1)                    end
 
-West strip    503.0 um wide, 55.5%        receive ports beside their links, allocator, crossbar,
-                                          append engine with the two context SRAMs, register port
-                                          in the south-west corner
+West strip    482.4 um wide, 40.0%        receive ports beside their links, allocator, crossbar,
+                                          append engine, register port in the south-west corner
 
-East strip    211.2 um wide, 55.6%        completion queue SRAM, walker, egress stage
+East strip    288.5 um wide, 40.1%        completion queue SRAM, walker, egress stage
 
 Channels      18.9 um                     completion writes, register signals and clock branches
                                           from west to east
 
-Band          143.6 um                    south pins of ``u_bank3``, crossings between the strips
+Band          177.7 um                    context SRAMs and their capture flops, south pins of
+                                          ``u_bank3``, crossings between the strips
 
-Die           3,487.2 x 2,324.7 um        ratio 1.500 (run P10)
+Die           3,543.8 x 2,362.5 um        8.37 mm², ratio 1.500 (run P14)
 ============  ==========================  ==========================================================
 
-The two context SRAMs are stacked at mid-height of the west strip against the bank column, in R270,
-so that their pins face west into the append logic. A 24 um corridor between them and the bank
-column is kept free of cells over the full height of the core, for the vias down to the bank ports
-behind them, which the top reaches over the SRAMs on Metal5. The queue SRAM stands at the south end
-of the east edge, also in R270, with its pins facing west towards the walker and the banks' read
-side. Every top SRAM keeps a 12 um halo free of cells. The completion write crosses the die through
-a channel in one cycle, from its register in the append engine (E2) to the queue's input register in
-the east strip (E3).
+The queue SRAM stands at the south end of the east edge in R270, with its pins facing west towards
+the walker and the banks' read side. Every top SRAM keeps a 12 um halo free of cells. The
+completion write crosses the die through a channel in one cycle, from its register in the append
+engine (E2) to the queue's input register in the east strip (E3).
 
 The placer cannot hold a fence on this die, since it counts every blocked area against a region.
 Each cell therefore starts at a repeatable spread place in its own strip, and timing-driven global
@@ -898,7 +900,8 @@ placement begins from there.
 
 The floorplan check holds the bank within one point of 56%, the strips at most three points below
 the bank, the channels at 30 um or less and the die at an aspect of 1.5 within 0.005. It allows no
-cell centre within 10 um of a macro.
+cell centre within 10 um of a macro. The strips of this floorplan fail it, as ``signoff/pending``
+records.
 
 9.3 Pins
 --------
@@ -925,8 +928,10 @@ register port from the south-west corner and then the clocks, resets and test po
 -----------
 
 The bank routes its signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1, and Metal1
-carries the cell rails at both levels. The bank's abstract obstructs every layer that the bank uses
-over its whole outline, so the top routes around the banks through the channels, the band and the
+carries the cell rails at both levels. The bank's abstract obstructs Metal1 to Metal5 over its whole
+outline. On TopMetal1 it holds only the bank's supply straps (4 um wide at a 50.4 um pitch), which
+stand in it as pins, so the top can route north and south across the banks on TopMetal1 between
+the straps, and otherwise routes around them through the channels, the band and the
 strips. The global router keeps part of each layer back for the detailed router, as the following
 table gives.
 
@@ -940,14 +945,16 @@ Metal5      0.15      0.15
 TopMetal1             0.15
 ==========  ========  ========
 
-The bank routes with no overflow and no router marker (runs R1 to S4). The top does not route yet on
-this floorplan. The global route of the placed top ends with an overflow of 9,601 on 8,712 congested
-cells (run P10). The west strip lacks vertical tracks. Between 1,030 and 1,170 of its nets cross
-each horizontal cut in its middle third (counted in run P8), and the context SRAMs block Metal2 and
-Metal4 over 137 um of the strip's 503 um. The router spills the excess over the banks, where the
-abstract leaves no capacity. Of the overflow, 6,740 lies over the banks, 2,574 in the strips and
-beside their SRAMs, and 287 at the bank edges and in the channels, so the channels are not the
-limit. Detailed routing, hold repair and the top's saved clock stage have not run on this floorplan.
+The installed global router closes its top layer over a block wherever the layer below is
+obstructed, so the top names TopMetal2 to it as well, with an adjustment of 1.0, which leaves
+TopMetal2 no capacity and TopMetal1 open. The detailed router stops at TopMetal1, and TopMetal2
+carries no signal.
+
+The bank routes with no overflow and no router marker (runs R1 to S4). The top is not routed yet.
+The global-route estimate of the placed top is an overflow of 1,390 on 912 congested cells (run
+P14), of which 828 lie in the west strip, 283 in the band beside the context SRAMs and 259 where
+wires step onto TopMetal1 over the west ends of the banks. Detailed routing, hold repair and the
+top's saved clock stage have not run on this floorplan.
 
 10 Power Grid
 =============
@@ -955,10 +962,12 @@ limit. Detailed routing, hold repair and the top's saved clock stage have not ru
 The bank routes on Metal1 to Metal5. Its grid uses Metal5 straps across the SRAMs' Metal4 supply
 pins and TopMetal1 straps, which are the bank's supply pins. The top also routes on TopMetal1, and
 its TopMetal2 straps run east to west over the whole die as chip power and join the banks' TopMetal1
-pins. The top's SRAMs are turned, so their Metal4 supply bars lie flat and TopMetal1 straps above
-them take the vias. TopMetal1 is kept out of the bank column at the top, because the chip grid would
-leave short stubs in the channels and the band that it cannot join to anything. Because the drops of
-the two levels add, the static IR-drop limit of 3% is shared as 1.5% at each level, the bank's
+pins. The context SRAMs stand upright in the band and take Metal5 straps, like the bank's. The
+queue SRAM is turned, so its Metal4 supply bars lie flat and TopMetal1 straps above it take the
+vias. TopMetal1 is kept out of the bank column while the top's grid is built, because the chip grid
+would leave short stubs in the channels and the band that it cannot join to anything. The
+obstruction is removed afterwards, so that signals can use TopMetal1 over the banks. Because the
+drops of the two levels add, the static IR-drop limit of 3% is shared as 1.5% at each level, the bank's
 measured from its TopMetal1 pins and the top's from TopMetal2 to those pins and to its own cells.
 
 11 Clock Tree and Scan

@@ -40,6 +40,12 @@ P11   erb         detailed placement, context    +0.123    0.000      n/a     n/
                   SRAMs at the strip's ends
 P12   erb         detailed placement, context    +0.104    0.000      n/a     1,663      n/a    741,491
                   SRAMs in the band (not kept)
+P13   erb         global route of P10 with       n/a       n/a        n/a     3,715      n/a    734,725
+                  TopMetal1 open over banks
+P14   erb         detailed placement, context    +0.144    0.000      n/a     1,390      n/a    742,309
+                  SRAMs in a 177.7 um band
+C3    erb         clock tree (P14), stopped in   n/a       n/a        n/a     n/a        n/a    n/a
+                  legalization
 B1    erb_bank    detailed placement, 96 cells,  +0.178    0.000      n/a     0          n/a    228,446
                   2,769.1 x 529.2 um
 R1    erb_bank    GDS, first route (B1)          -0.554    -3.015     -0.059  0          0      294,030
@@ -404,3 +410,92 @@ far below the banks' 56%, which is the padding that finding R8 rejects, and part
 from that room. The floorplan check was not run on this database (it would fail the strips), nor
 were the tree, hold or detailed routing. A shorter band (fewer flop rows) or narrower channels
 would be needed to keep 3:2 near 56% with the SRAMs out of the strip.
+
+2.14 P13: TopMetal1 Over the Banks
+----------------------------------
+
+The router of run P10 spilled the west strip's north-south wires over the banks, where the top had
+no capacity at all, although the bank uses TopMetal1 only for its supply straps, 4 um wide at a
+50.4 um pitch. Three things closed TopMetal1 there. The bank's abstract obstructed TopMetal1 over
+its whole outline, the top's floorplan obstructed TopMetal1 over the bank column to keep the chip
+grid off it, and the installed global router treats its top layer over a block as closed wherever
+the layer below is obstructed. Removing both obstructions alone left TopMetal1 at 103,617 resources,
+as before. With TopMetal2 named to the global router as well, at an adjustment of 1.0, TopMetal1
+rose to 181,763::
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   TopMetal1    Vertical       181763        137899          24.13%
+   TopMetal2    Horizontal     197064             0          100.00%
+
+The flow now writes the bank's abstract without the TopMetal1 obstruction, since the straps stand in
+it as pins, removes the top's TopMetal1 obstructions once the grid is built, gives the global router
+TopMetal2 with no capacity and stops the detailed router at TopMetal1. The run was a global route of
+the P10 placement, read back from DEF with the new abstract, in a session outside the saved stages.
+
+=====================================  ==============  ==============
+Figure                                 TopMetal1 shut  TopMetal1 open
+=====================================  ==============  ==============
+TopMetal1 resources, derated           70,291          137,899
+TopMetal1 usage                        29.2%           19.5%
+Overflow, Metal2 to TopMetal1          9,718           3,715
+West strip, vertical                   not split       1,651
+Over the banks' west ends, horizontal  not split       1,081
+Over the banks, vertical               not split       516
+=====================================  ==============  ==============
+
+The overflow that is left lies in the west strip at mid-height (y = 800 to 1,400 um, over its whole
+width), beside the context SRAMs, and over the first 300 um of the banks, where a wire that climbs to
+TopMetal1 over a bank needs a horizontal step that only the channels can carry. The floorplan
+therefore also takes the context SRAMs out of the strip (run P14).
+
+2.15 P14 and C3: Context SRAMs in the Band, and the Tree on It
+--------------------------------------------------------------
+
+Run P14 builds the floorplan of run P12 with the flow of run P13. The band under the stack holds the
+two context SRAMs in MX and their capture flops. Three flop rows (band 170.1 um) were tried first,
+and legalization failed on 33 cells, repair buffers and append capture flops crowded into the rows
+over the SRAMs::
+
+   [INFO DPL-0034] Detailed placement failed on the following 33 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+With five rows the band is 177.7 um, and the placement is legal. The flow's global route of the
+placed top gives::
+
+   worst slack ns                  0.144
+   routing overflow                 1390
+   congested cells                   912
+
+Of the 1,390, 491 are vertical and 337 horizontal in the west strip, 283 horizontal in the band
+beside the SRAMs, and 259 horizontal over the first few gcells of the banks, where a wire steps onto
+TopMetal1. The estimate comes from the place stage (``-allow_congestion``), not from the grt stage.
+
+===============================  =====================  =====================
+Figure                           P10                    P14
+===============================  =====================  =====================
+Die (um)                         3,487.2 x 2,324.7      3,543.8 x 2,362.5
+Die area (mm2)                   8.11                   8.37
+Band under u_bank3 (um)          143.6                  177.7
+Strips, west and east (um)       503.0 and 211.2        482.4 and 288.5
+Strip utilization                55.5% and 55.6%        40.0% and 40.1%
+Placed WNS (ns)                  +0.111                 +0.144
+Cell area (um2)                  734,725                742,309
+Overflow, flow                   9,601                  1,390
+===============================  =====================  =====================
+
+The strips now start 16 points below the banks, which the floorplan check fails, and the die is
+3.2% larger than the tight outline. Both are listed in ``signoff/pending``.
+
+Run C3 built the top's tree on the P14 placement, outside the saved stages. The three roots took
+4,259 sinks in the west strip, 1,889 in the east strip and 120 in the band. Nineteen root pads put
+the banks' registers 0.13 ns (slow) and 0.21 ns (fast) behind the top's mean arrival, and the SRAM
+clock pins 4.09 ns (slow) and 1.84 ns (fast) ahead of their flops. Legalization after the tree then
+failed on one capture flop at the east end of the band rows::
+
+   [INFO DPL-0035]  u_append.ctx_wr_record_q\[31\]_reg
+   [ERROR DPL-0036] Detailed placement failed.
+
+The flop stands at x = 1,890.7 um against the end of its row (1,913.8 um), and the clock buffers
+added beside the SRAMs took the last free sites within its reach. The timing repair after the tree,
+global and detailed routing of the top have not run on this floorplan.
+

@@ -10,34 +10,35 @@ at the top.
 
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
-The picture shows the placed top (run P10, die 3,487.2 x 2,324.7 um) with the routed bank (run S4)
-in its four places, stacked between the west and east strips above a 143.6 um band. SRAMs are
-blue, flops green and other cells grey. `make picture` draws it from the databases.
+The picture shows the placed top (run P14, die 3,543.8 x 2,362.5 um) with the placed bank in its
+four places, stacked between the west and east strips above a 177.7 um band that holds the two
+context SRAMs. SRAMs are blue, flops green and other cells grey. `make picture` draws it from the databases.
 
 ## Status
 
 The design is **not signed off**. The bank `erb_bank` is routed to GDS, and its own sign-off run
 (S4) gives **SIGNOFF PASS** (28 checks passed, none open), before the late-kit ECO. The top is
-placed, but it is not routed: its global route still overflows (run P10), so it has no clock tree in
-the saved stages, no GDS and no sign-off run. The late-kit ECO has not started, and RTL freeze has
+placed, but it is not routed: its global-route estimate still overflows by 1,390 (run P14), and its
+clock tree is not a saved stage (run C3 stopped in legalization), so it has no GDS and no sign-off
+run. The late-kit ECO has not started, and RTL freeze has
 not been declared. Every miss stands in `signoff/pending` with its reason.
 
 The bank figures come from `signoff run signoff/erb_bank.toml` on the database that `make
 gds-erb_bank` built at commit `290bd67` (run S4 of `runs/runs.rst`, recorded in
-`runs/signoff.csv`). The top figures come from `make place-erb` on the floorplan of the same commit
-(run P10), and the bench figures from `signoff run signoff/erb.toml --only
+`runs/signoff.csv`). The top figures come from `make place-erb` at commit `d5d81b7` (run P14), and
+the bench figures from `signoff run signoff/erb.toml --only
 lock,design,bench,coverage,mutants` at that commit.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (sign-off, max RC); top +0.111 ns placed, ideal clocks | bank closed, top open |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (sign-off, max RC); top +0.144 ns placed, ideal clocks | bank closed, top open |
 | Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (both modes) | bank closed, top open |
 | Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | constrained; top not routed | open |
 | Egress outputs / ready input | 4.2 ns / 4.2 ns | constrained; top not routed | open |
 | APB inputs and outputs | 8 ns | constrained; top not routed | open |
 | Partition starting utilization | 56% | bank 56.1% (cells and SRAMs over the core) | closed |
 | Top channels between partitions | at most 30 um | 18.9 um | closed |
-| Die outline | 3:2 | 3,487.2 x 2,324.7 um, 1.500 (run P10) | closed on the placement |
+| Die outline | 3:2 from a tight starting utilization | 3,543.8 x 2,362.5 um, 1.500, strips at 40.0% and 40.1% (run P14) | 3:2 closed on the placement; strips open |
 | Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV) | bank closed, top open |
 | Append latency | at most 7 cycles | 7 (bench `workload`) | closed on RTL |
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | closed on RTL |
@@ -52,11 +53,11 @@ The measured areas that set the outline are given in the following table.
 
 | Figure | erb_bank | erb |
 |---|---|---|
-| Standard-cell area at the floorplan | 206,401 um2 | 630,043 um2 (west 454,173, east 175,870) |
+| Standard-cell area at the floorplan | 206,401 um2 | 630,857 um2 (west 454,906, east 175,951) |
 | Macro area | 602,601 um2 (four 512x32) | 288,800 um2 (three 256x32), and the four banks |
-| Outline | 2,769.1 x 529.2 um at 56.1% | 3,487.2 x 2,324.7 um, 3:2 |
-| Strips | | west 503.0 um at 55.5%, east 211.2 um at 55.6% |
-| Channels | | 18.9 um, and a 143.6 um band under the stack |
+| Outline | 2,769.1 x 529.2 um at 56.1% | 3,543.8 x 2,362.5 um (8.37 mm2), 3:2 |
+| Strips | | west 482.4 um at 40.0%, east 288.5 um at 40.1% |
+| Channels | | 18.9 um, and a 177.7 um band under the stack with the context SRAMs |
 
 Cell counts at the first synthesis and the first placement at 96 cells a bank are given in the
 following table (logic cells, with buffers and tie cells counted apart).
@@ -64,7 +65,7 @@ following table (logic cells, with buffers and tie cells counted apart).
 | Level | Synthesis | Placement (logic + buffers + ties) |
 |---|---|---|
 | erb_bank (each) | 7,501 + 554 buffers | 7,501 + 2,207 + 434 = 10,142 |
-| erb | 31,596 + 9,769 buffers | 31,596 + 7,701 + 617 = 39,914 (run P10) |
+| erb | 31,596 + 9,769 buffers | 31,596 + 7,701 + 617 = 39,914 (run P10); 40,000 in run P14 |
 | All (top and four banks) | | 80,482 |
 
 `CELLS_PER_BANK` is 96, the lowest setting accepted, because it comes nearest 74,000 placed cells
@@ -101,15 +102,16 @@ timing has run only on placed netlists without SPEF, since the top is not routed
 
 ## Open
 
-- Top routing: the global route of the placed top overflows by 9,601 (run P10). The west strip lacks
-  vertical tracks: between 1,030 and 1,170 nets cross its horizontal cuts (counted on run P8), the context SRAMs take
-  137 um of its 503 um for Metal2 and Metal4, and the router spills the excess over the banks.
-  With the context SRAMs moved into the band under the stack the overflow fell to 1,663 (run P12),
-  but the band then sets the die and the strips drop to 39.7%, so that floorplan is not kept.
-- Top clock tree: a tree over the whole die put its branch points over the banks, and legalizing
-  them sent the trunk back and forth across the die (worst setup -8.7 ns after the tree). With a
-  root buffer for each strip the skew to the banks' registers is 0.14 ns (slow) and worst setup
-  -2.76 ns before repair (run C2, on the P10 placement); this is not yet a saved stage.
+- Top routing: the global-route estimate of the placed top overflows by 1,390 (run P14): 828 in the
+  west strip, 283 in the band beside the context SRAMs and 259 where wires step onto TopMetal1 over
+  the banks. With the context SRAMs in the west strip (the tight 3:2 outline of 8.11 mm2, strips at
+  55.5%) it overflowed by 9,601 (run P10), and by 3,715 with TopMetal1 opened over the banks (run
+  P13), so the SRAMs stand in the band. That costs 3.2% of die area and leaves the strips at 40%,
+  16 points under the banks, which the floorplan check fails.
+- Top clock tree: a root buffer for each strip and the band, with pads in front of the register
+  tree, puts the banks' registers 0.13 ns (slow) and 0.21 ns (fast) behind the top's (run C3), but
+  legalization after the tree fails on one capture flop at the east end of the band rows, so the
+  tree is not yet a saved stage.
 - Mutants at the top: 25 of 30, one short of the bar. `erb_rx.sv:416` needs a row that enters the
   receive port's spare slot with its pointer known, which no run makes since a cut cell passes its
   pointer on; the other survivors are listed with their reasons in `signoff/pending`.
