@@ -497,7 +497,7 @@ failed on one capture flop at the east end of the band rows::
 
 The flop stands at x = 1,890.7 um against the end of its row (1,913.8 um), and the clock buffers
 added beside the SRAMs took the last free sites within its reach. A second attempt, which let legalization move
-cells up to 800 um along the rows and 40 um across them, failed on one repair buffer in the same
-place (``wire76770``), so the band rows over the SRAMs are full rather than short of reach. The timing repair after the tree,
+cells up to 800 um along the rows and 40 um across them, failed on one repair buffer instead
+(``wire76770``). Its place was not read, since the stage writes no database when legalization fails. The timing repair after the tree,
 global and detailed routing of the top have not run on this floorplan.
 
