@@ -187,6 +187,7 @@ package erb_model_pkg;
     bit          races_timeout;
     bit          stray;
     longint      not_before;
+    int          header_pause;
 
     // The packet that a clean delivery of this cell's packet gives
     erb_packet   intended;
@@ -202,6 +203,7 @@ package erb_model_pkg;
       races_timeout  = 0;
       stray          = 0;
       not_before     = 0;
+      header_pause   = 0;
       reserved       = 0;
       granted        = 0;
       header_cycle   = 0;

@@ -359,6 +359,10 @@ module erb_tb;
 
     if (item != null) begin
       if (gap_percent > 0 && rng.chance(gap_percent)) return;
+      if (link_word[link] == 1 && item.header_pause > 0) begin
+        item.header_pause--;
+        return;
+      end
       if (item.cut_after > 0 && link_word[link] == item.cut_after) begin
         if (!item.stray && item.granted && item.header_cycle > last_core_reset) cut_pending[link] = 1;
         finish_cell(link);
@@ -1819,6 +1823,7 @@ module erb_tb;
     int        others;
     int        rounds;
     bit        cut_all;
+    bit        late_done;
 
     stop_generator();
     wait_links_idle("squeeze");
@@ -1835,11 +1840,14 @@ module erb_tb;
     aligned = 4'h0;
     for (int attempt = 0; attempt < 12; attempt++) spend_credits(attempt, 0);
 
-    // Bursts of egress, and four links into one bank. From the ninth round on,
-    // the first round in which every link holds two credits cuts a cell at
-    // its header on all four links in the same cycle and ends the phase.
-    rounds  = 0;
-    cut_all = 0;
+    // Bursts of egress, and four links into one bank. The first round with
+    // credits on every link, and two on link 2, begins with the late pointer
+    // cells. From the ninth round on, the first round in which every link
+    // holds two credits cuts a cell at its header on all four links in the
+    // same cycle and ends the phase.
+    rounds    = 0;
+    cut_all   = 0;
+    late_done = 0;
     for (int burst = 0; burst < 300 && !cut_all; burst++) begin
       ready_mode = READY_HIGH;
       run_cycles(4);
@@ -1858,6 +1866,11 @@ module erb_tb;
       run_cycles(20);
       if (trace) $display("cycle %0d: squeeze round %0d, credits %0d %0d %0d %0d", cycle, rounds,
                           partner_credits[0], partner_credits[1], partner_credits[2], partner_credits[3]);
+      if (!late_done && partner_credits[0] > 0 && partner_credits[1] > 0 && partner_credits[2] > 1
+          && partner_credits[3] > 0) begin
+        late_pointer_round();
+        late_done = 1;
+      end
       cut_all = rounds >= 8 && partner_credits[0] > 1 && partner_credits[1] > 1 && partner_credits[2] > 1
                 && partner_credits[3] > 1;
       spend_credits(rounds, 1, cut_all ? 4'b1111 : 4'b0000);
@@ -1872,8 +1885,34 @@ module erb_tb;
     $display("credit_limit: %0d rounds of four links into one bank", rounds);
     if (rounds == 0) error("squeeze: the free cells never gathered in one bank");
     if (!cut_all) error("squeeze: no round cut cells on all four links at once");
+    if (!late_done) error("squeeze: no round held credits for the late pointer cells");
     aligned    = 4'h0;
     ready_mode = READY_HIGH;
+  endtask
+
+  // Four cells into the one bank with free cells, all headers in one cycle.
+  // Link 2 gets its index last, three cycles after its header, and its first
+  // row then loses the bank to rows of links 3 and 0, whose words pause after
+  // the header. Its second row arrives while the first still waits, with its
+  // index known. A cell of link 2 alone goes first, so that link 2 is last in
+  // both round-robins of that bank.
+  task automatic late_pointer_round();
+    int         pause[4] = '{3, 16, 0, 2};
+    cell_list_t list;
+
+    send_packet(2, ctx_of(50, 1), 1, 63);
+    wait_links_idle("late pointer");
+    run_cycles(30);
+
+    aligned = 4'hF;
+    for (int link = 0; link < LINKS; link++) begin
+      list = make_packet(link, ctx_of(52 + link, 1), 1, 63);
+      list[0].header_pause = pause[link];
+      push_cells(link, list);
+    end
+    wait_links_idle("late pointer");
+    run_cycles(40);
+    aligned = 4'h0;
   endtask
 
   // ==========================================================================
