@@ -27,7 +27,7 @@ The bank figures come from `signoff run signoff/erb_bank.toml` on the database t
 gds-erb_bank` built at commit `290bd67` (run S4 of `runs/runs.rst`, recorded in
 `runs/signoff.csv`). The top figures come from `make place-erb` at commit `d5d81b7` (run P14), and
 the bench figures from `signoff run signoff/erb.toml --only
-lock,design,bench,coverage,mutants` at that commit.
+lock,design,bench,coverage,mutants` at commit `574fc10`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -44,8 +44,8 @@ lock,design,bench,coverage,mutants` at that commit.
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | closed on RTL |
 | Egress | 1 beat a cycle | 1.000 (bench `workload`) | closed on RTL |
 | No banned cell after the ECO | none | ECO not started | open |
-| Coverage | 90% lines and branches | 97.7% and 98.2% at the top | closed |
-| Mutants | 85% all, 70% control | top 83.3% (25 of 30), 80%; bank 86.7%, 80% | open at the top |
+| Coverage | 90% lines and branches | 99.0% and 99.2% at the top | closed |
+| Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80%; bank 86.7%, 80% | closed |
 
 ## Size
 
@@ -112,9 +112,6 @@ timing has run only on placed netlists without SPEF, since the top is not routed
   tree, puts the banks' registers 0.13 ns (slow) and 0.21 ns (fast) behind the top's (run C3), but
   legalization after the tree fails on one capture flop at the east end of the band rows, so the
   tree is not yet a saved stage.
-- Mutants at the top: 25 of 30, one short of the bar. `erb_rx.sv:416` needs a row that enters the
-  receive port's spare slot with its pointer known, which no run makes since a cut cell passes its
-  pointer on; the other survivors are listed with their reasons in `signoff/pending`.
 - RTL freeze, the late-kit derivation and the ECO of both levels, and the hand-off views of the top.
 
 ## Documents
