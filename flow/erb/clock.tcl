@@ -92,13 +92,24 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# The pads stand beside the clock port, where the south end of the west
+# strip has room. Left where the buffer is inserted, they would crowd the
+# band rows beside the band's root.
 proc pad_register_roots {roots count} {
   set pins [lmap iterm $roots {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox]
+  lassign [nearest_row_site [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] x y
   for {set step 0} {$step < $count} {incr step} {
     set index [incr ::pad_count]
     set net [[lindex $roots 0] getNet]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins \
       -buffer_name clock_pad_$index -net_name clock_pad_${index}_net
+    foreach iterm [[[lindex $roots 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      }
+    }
   }
 }
 
@@ -145,4 +156,38 @@ while {$pads < 40 && ([dict get $final_offsets slow] < [dict get $offset_target 
 }
 puts "SRAM clock offsets after $pads root pads: $final_offsets"
 puts "bank registers behind the top's mean arrival: $skew"
+
+# ----------------------------------------------------------------------------
+# SRAM tap on the pad chain
+# ----------------------------------------------------------------------------
+# Ahead of the pads the SRAMs take the edge about 4 ns (slow) and 1.8 ns
+# (fast) before their flops, so a read would reach its capture flop before
+# that flop's hold window closes at the fast corner. The SRAM trunk is
+# therefore moved down the pad chain, as near the register roots as the
+# offsets allow.
+set taps {}
+set net [[lindex $register_roots 0] getNet]
+while 1 {
+  set taps [linsert $taps 0 $net]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} break
+  set net [[$driver findITerm A] getNet]
+}
+set sram_input [$sram_trunk findITerm A]
+for {set step [expr {[llength $taps] - 1}]} {$step >= 0} {incr step -1} {
+  $sram_input disconnect
+  $sram_input connect [lindex $taps $step]
+  estimate_parasitics -placement
+  set final_offsets [clock_offsets $srams {A_CLK B_CLK} $out/clock_offsets.txt]
+  if {[dict get $final_offsets slow] >= [dict get $offset_target slow] + $offset_margin &&
+      [dict get $final_offsets fast] >= [dict get $offset_target fast] + $offset_margin} {
+    break
+  }
+}
+puts "SRAM trunk after [expr {max($step, 0)}] of [expr {[llength $taps] - 1}] pads: $final_offsets"
 puts [exec cat $out/clock_offsets.txt]

@@ -199,20 +199,22 @@ foreach bank $banks {
 set band_top [expr {$y - $row_halo}]
 
 # Band SRAMs
-set sram_east [expr {$bank_x + 2 * $sram_width + 2 * $sram_halo}]
+set sram_east [expr {$bank_x + $band_offset + 2 * $sram_width + 2 * $sram_halo}]
 
 # The channels keep no rows, so they carry wires only. The placer is kept out
-# of the bank stack and of the band east of the context SRAMs.
+# of the bank stack. The band east of the context SRAMs keeps its rows for the
+# buffers of the clock and of the wires that cross it to the east strip, but
+# the global placer must leave it empty, so its blockage is soft and is
+# lifted after global placement.
 create_blockage -region [list [expr {$bank_x - $row_halo}] $band_top [expr {$bank_x2 + $row_halo}] $core_top]
-create_blockage -region [list $sram_east $margin_y [expr {$bank_x2 + $row_halo}] $band_top]
+create_blockage -region [list $sram_east $margin_y [expr {$bank_x2 + $row_halo}] $band_top] -soft
 
-# The chip grid would leave short TopMetal1 stubs in the channels and the
-# empty part of the band, which it cannot join to anything, so TopMetal1 is
-# kept out of them while the grid is built. Over the context SRAMs it stays,
-# because their Metal5 straps reach the grid only through it.
+# The chip grid would leave short TopMetal1 stubs in the channels, which it
+# cannot join to anything, so TopMetal1 is kept out of the bank column while
+# the grid is built. In the band it stays, because the rows there and the
+# context SRAMs' Metal5 straps reach the grid only through it.
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 odb::dbObstruction_create $block $top_metal1 [to_dbu $bank_x] [to_dbu $band_top] [to_dbu $bank_x2] [to_dbu $core_top]
-odb::dbObstruction_create $block $top_metal1 [to_dbu $sram_east] [to_dbu $margin_y] [to_dbu $bank_x2] [to_dbu $band_top]
 
 # ----------------------------------------------------------------------------
 # SRAMs
@@ -222,7 +224,7 @@ odb::dbObstruction_create $block $top_metal1 [to_dbu $sram_east] [to_dbu $margin
 # capture flops take the band rows above them, and those rows run on into
 # the west strip, where the append logic lies. This leaves Metal2 and
 # Metal4 of the west strip free over its whole height.
-set sram_x $bank_x
+set sram_x [expr {$bank_x + $band_offset}]
 foreach sram $context_srams {
   set x [expr {floor($sram_x / $site_width) * $site_width}]
   $sram setOrient MX
@@ -251,17 +253,13 @@ foreach sram [concat $context_srams [list $queue_sram]] {
 # holds a fixed cell is left whole.
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width 20
 
-# The rows of the band run across the bank column. They are cut back to the
-# strips, but for the part over the context SRAMs, because the legalizer
-# would otherwise take a repair buffer onto a row that the blockage leaves
-# unusable.
+# Rows that reach into the bank column are cut back to the strips. The rows
+# of the band run whole from strip to strip.
+set cut_x1 [to_dbu [expr {$bank_x - $row_halo}]]
 set cut_x2 [to_dbu [expr {$bank_x2 + $row_halo}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set cut_x1 [to_dbu [expr {$bank_x - $row_halo}]]
-  if {[$box yMax] <= [to_dbu $band_top]} {
-    set cut_x1 [to_dbu $sram_east]
-  }
+  if {[$box yMax] <= [to_dbu $band_top]} continue
   if {[$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} continue
   set site  [$row getSite]
   set pitch [$site getWidth]

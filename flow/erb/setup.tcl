@@ -33,7 +33,8 @@ set bank_channel  20.0
 set edge_margin   2.0
 set sram_halo     12.0
 set row_halo      10.0
-set band_rows     5
+set band_rows     14
+set band_offset   0.0
 set sram_flop_slide 60.0
 set pin_layers_ew {Metal3 Metal5}
 set pin_layer_ns  Metal2
@@ -44,7 +45,7 @@ set pin_layer_ns  Metal2
 set supply_pins       TopMetal2
 set rail_width        0.44
 set metal5_width      2.0
-set metal5_pitch      20.0
+set metal5_pitch      40.0
 set topmetal1_width   4.0
 set topmetal1_pitch   50.4
 set topmetal2_width   6.0

@@ -203,7 +203,10 @@ estimate_parasitics -placement
 
 proc legalize {} {
   settle_cells
-  detailed_placement
+  if {[catch detailed_placement message]} {
+    write_stage cts_failed
+    error $message
+  }
   estimate_parasitics -placement
 }
 

@@ -123,8 +123,9 @@ proc row_segments {} {
   return $rows
 }
 
-# The site on a row nearest to a point, in microns
-proc nearest_row_site {x y} {
+# The site on a row nearest to a point, in microns, for a cell of the given
+# width
+proc nearest_row_site {x y {width 4.0}} {
   if {![info exists ::rows]} {
     set ::rows [row_segments]
   }
@@ -137,7 +138,7 @@ proc nearest_row_site {x y} {
       if {![dict exists $::rows $row]} continue
       foreach segment [dict get $::rows $row] {
         lassign $segment x1 x2 row_y
-        set near_x [expr {min(max($x, $x1), $x2 - 4.0)}]
+        set near_x [expr {min(max($x, $x1), $x2 - $width)}]
         set distance [expr {abs($near_x - $x) + abs($row_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 2]} {
           set best [list $near_x $row_y $distance]
@@ -172,7 +173,8 @@ proc settle_cells {} {
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
-    lassign [nearest_row_site [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] site_x site_y
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    lassign [nearest_row_site [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $width] site_x site_y
     set site_x [expr {round($site_x * $dbu)}]
     set site_y [expr {round($site_y * $dbu)}]
     if {abs($site_x - $x) + abs($site_y - $y) > 50 * $dbu} {
