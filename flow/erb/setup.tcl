@@ -56,7 +56,15 @@ set topmetal2_pitch   50.4
 # ----------------------------------------------------------------------------
 set timing_driven   1
 set seeded_places   1
-set place_density   0.70
+set place_density   0.55
+# Wires cross the banks only on TopMetal1, so the placer's congestion
+# estimate reads about eight times the capacity over the stack and gives up,
+# and its fall-back keeps the timing-driven cell inflation.
+set routability_driven 0
+# The placer's buffering for timing is virtual here. Kept, it stays at
+# +150% of cell area whenever the seeded start lies below the second
+# reweighting overflow, since the pass that would undo it never runs.
+set place_keep_resize 0.0
 set tie_fanout      8
 set scan_ports      {clk {8 9 10} pclk {11}}
 set scan_lane_width 40.0

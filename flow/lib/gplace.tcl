@@ -16,8 +16,23 @@ set place_args [expr {$seeded_places ? "-skip_initial_place" : ""}]
 if {$timing_driven} {
   read_mode func
   lappend place_args -timing_driven
+  if {[info exists place_keep_resize]} {
+    lappend place_args -keep_resize_below_overflow $place_keep_resize
+  }
 }
-global_placement -density $place_density -routability_driven {*}$place_args
+if {![info exists routability_driven] || $routability_driven} {
+  lappend place_args -routability_driven
+}
+global_placement -density $place_density {*}$place_args
+
+# Soft blockages keep the placer out of rows that are meant for buffers
+# only. They are lifted, so that the legalizer can take repair and clock
+# buffers there.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Cells fixed by the floorplan (beside the SRAM pins) may be resized from
 # here on, so the legalizer must be free to shift them.
