@@ -840,7 +840,8 @@ The bank stack stands between the strips with ``u_bank0`` at the north edge of t
 channels between the banks are 18.9 um, five rows. They keep no rows and carry wires only, and the
 placer is kept out of the bank column above the band. The two context SRAMs stand side by side in a
 band under ``u_bank3``, from the west end of the bank column, in MX with their pins facing north onto
-five rows of capture flops. Those rows run on into the west strip, where the append logic lies. The
+fourteen rows of capture flops. Those rows run on into the west strip, where the append logic lies,
+and east across the band to the east strip. The
 strips hold the other cells and the queue SRAM. Because the bank keeps the width of its SRAM row,
 the 3:2 condition is solved for the core height H:
 
@@ -855,19 +856,24 @@ The two conditions give 1.5 H² + (3 m_y - 2 m_x - W_bank) H - (N_west + N_east)
 rounded up to whole rows, and the core is never lower than the bank stack and the band. The strips
 share the width that the bank column leaves in the ratio of N_west to N_east. Here A_sram is the
 96,267 um² of one 256x32 macro, and A_west and A_east are the cell areas of the strips, 454,906 and
-175,951 um² in run P14. Each cell is counted to the strip whose ports it reaches first in the
+175,951 um² in run P19. Each cell is counted to the strip whose ports it reaches first in the
 netlist, walking from the fabric and register ports, the bank write side and the context SRAMs to
 the west, and from the egress ports, the bank read side and the queue SRAM to the east.
 
-The band must hold one SRAM (137.0 um), its 12 um halo, the five flop rows and the row halo of
-``u_bank3``, 177.7 um in all. The root leaves much less, so the stack and the band set the core
-height, and the strips start at 40% instead of the banks' 56%. The band east of the SRAMs keeps no
-rows and carries the wires to the south pins of ``u_bank3`` and the crossings between the south ends
-of the strips. With the context SRAMs in the west strip instead, the die was 3,487.2 x 2,324.7 um
+The band must hold one SRAM (137.0 um), its 12 um halo, the fourteen flop rows and the row halo of
+``u_bank3``, 211.7 um in all. The root leaves much less, so the stack and the band set the core
+height, and the strips start at 37% instead of the banks' 56%. About 300 nets with a pin in the band
+cross it at the west end of the SRAMs, most of them between the SRAM flops and the append logic, and
+over an SRAM the global router gives Metal5 only 6 tracks in a 7.2 um cell, so the rows above the
+SRAMs carry most of them. Five rows overflowed there (runs P14 to P16) and held too few sites for the
+clock tree, and with fourteen the band rows are 38% full (run P19). East of the SRAMs the band's rows
+are kept under a soft blockage, which the placer obeys and which is lifted after global placement,
+so that only clock and repair buffers stand there. They carry the wires to the south pins of
+``u_bank3`` and the crossings between the south ends of the strips. With the context SRAMs in the west strip instead, the die was 3,487.2 x 2,324.7 um
 (8.11 mm²) with the strips at 55.5%, but the global route overflowed by 9,601 (run P10) and, with
 TopMetal1 opened over the banks, still by 3,715 (run P13), because the SRAMs took Metal2 and Metal4
 over 137 um of the strip's 503 um where about 1,100 nets cross each horizontal cut. The band costs
-3.2% of die area. The sizes are given in the following table.
+6.3% of die area against that outline. The sizes are given in the following table.
 
 ============  ==========================  ==========================================================
 Item          Size                        Holds
@@ -875,18 +881,18 @@ Item          Size                        Holds
 Bank          2,769.1 x 529.2 um, 56.1%   four SRAMs in a row, logic band, link memory at the east
               (run B1)                    end
 
-West strip    482.4 um wide, 40.0%        receive ports beside their links, allocator, crossbar,
+West strip    514.6 um wide, 37.0%        receive ports beside their links, allocator, crossbar,
                                           append engine, register port in the south-west corner
 
-East strip    288.5 um wide, 40.1%        completion queue SRAM, walker, egress stage
+East strip    307.7 um wide, 37.0%        completion queue SRAM, walker, egress stage
 
 Channels      18.9 um                     completion writes, register signals and clock branches
                                           from west to east
 
-Band          177.7 um                    context SRAMs and their capture flops, south pins of
+Band          211.7 um                    context SRAMs and their capture flops, south pins of
                                           ``u_bank3``, crossings between the strips
 
-Die           3,543.8 x 2,362.5 um        8.37 mm², ratio 1.500 (run P14)
+Die           3,595.2 x 2,396.5 um        8.62 mm², ratio 1.500 (run P19)
 ============  ==========================  ==========================================================
 
 The queue SRAM stands at the south end of the east edge in R270, with its pins facing west towards
@@ -896,7 +902,11 @@ engine (E2) to the queue's input register in the east strip (E3).
 
 The placer cannot hold a fence on this die, since it counts every blocked area against a region.
 Each cell therefore starts at a repeatable spread place in its own strip, and timing-driven global
-placement begins from there.
+placement begins from there. Its timing passes weight nets only, and the buffering that they would
+keep is left to the repair after placement, because a start below the placer's second timing level
+once left the netlist at 2.5 times its area (runs P17 and P18). The routability mode is off at the
+top, since its estimate reads about eight times the capacity over the bank stack. The placement
+density is 0.55.
 
 The floorplan check holds the bank within one point of 56%, the strips at most three points below
 the bank, the channels at 30 um or less and the die at an aspect of 1.5 within 0.005. It allows no
@@ -950,11 +960,11 @@ obstructed, so the top names TopMetal2 to it as well, with an adjustment of 1.0,
 TopMetal2 no capacity and TopMetal1 open. The detailed router stops at TopMetal1, and TopMetal2
 carries no signal.
 
-The bank routes with no overflow and no router marker (runs R1 to S4). The top is not routed yet.
-The global-route estimate of the placed top is an overflow of 1,390 on 912 congested cells (run
-P14), of which 828 lie in the west strip, 283 in the band beside the context SRAMs and 259 where
-wires step onto TopMetal1 over the west ends of the banks. Detailed routing, hold repair and the
-top's saved clock stage have not run on this floorplan.
+The bank routes with no overflow and no router marker (runs R1 to S4). The placed top shows no
+overflow in the global-route estimate (run P19), and the grt stage routed every net of the top with
+its tree with none (run G2). The setup repair after that global route stopped in its incremental
+reroute on one crowded cell where the band rows meet the gap between the context SRAMs, so the top
+has no saved global route, and detailed routing has not run.
 
 10 Power Grid
 =============
@@ -962,10 +972,12 @@ top's saved clock stage have not run on this floorplan.
 The bank routes on Metal1 to Metal5. Its grid uses Metal5 straps across the SRAMs' Metal4 supply
 pins and TopMetal1 straps, which are the bank's supply pins. The top also routes on TopMetal1, and
 its TopMetal2 straps run east to west over the whole die as chip power and join the banks' TopMetal1
-pins. The context SRAMs stand upright in the band and take Metal5 straps, like the bank's. The
+pins. The context SRAMs stand upright in the band and take Metal5 straps, like the bank's, at a 40 um
+pitch for each net, since every strap takes most of Metal5 over the SRAM from the global router. The
 queue SRAM is turned, so its Metal4 supply bars lie flat and TopMetal1 straps above it take the
 vias. TopMetal1 is kept out of the bank column while the top's grid is built, because the chip grid
-would leave short stubs in the channels and the band that it cannot join to anything. The
+would leave short stubs in the channels that it cannot join to anything. Over the band it stays,
+since the band's rows and the context SRAMs' straps reach the grid only through it. The
 obstruction is removed afterwards, so that signals can use TopMetal1 over the banks. Because the
 drops of the two levels add, the static IR-drop limit of 3% is shared as 1.5% at each level, the bank's
 measured from its TopMetal1 pins and the top's from TopMetal2 to those pins and to its own cells.
@@ -1015,23 +1027,25 @@ nets are repaired to at most 400 um of wire.
 
 The bank's registers take the edge 3.34 ns (slow) after its clock pin, later than the top's own
 registers. Buffers are therefore put in front of the register tree's root pins only, so that the
-early branches stay ahead of them. They are added until the SRAM offsets hold their floors plus
-0.1 ns at both corners and the banks' registers, taken as the latest bank clock pin plus the bank's
-recorded mean, lie within 0.15 ns of the top's mean register arrival at slow. At most 40 are added.
-The result on the P10 placement is given in the following table.
+early bank branch stays ahead of them. They stand beside the clock port, where the south end of the
+west strip has room. They are added until the SRAM offsets hold their floors plus 0.1 ns at both
+corners and the banks' registers, taken as the latest bank clock pin plus the bank's recorded mean,
+lie within 0.15 ns of the top's mean register arrival at slow. At most 40 are added.
 
-=======================================  ==========  ==========
-Figure                                   Value       Run
-=======================================  ==========  ==========
-Root pads                                10          C2
-Banks' registers behind the top (slow)   0.14 ns     C2
-Worst setup before repair                -2.76 ns    C2
-Endpoints failing setup before repair    337         C2
-=======================================  ==========  ==========
+Ahead of the pads the SRAMs would take the edge about 4.3 ns (slow) and 1.9 ns (fast) before their
+flops, and a read would then reach its capture flop inside that flop's hold window at the fast
+corner. The SRAM branch is therefore moved down the pad chain, as near the register roots as the
+offset floors allow. The results are given in the following table.
 
-This tree was built outside the saved stages, and the repair after it was stopped, since the top
-does not route on this floorplan (section 9.4). The trunk from the clock pin to the strip roots
-still runs 6.5 mm on average to each sink.
+=======================================  ==========  ==========  ==========
+Figure                                   Slow        Fast        Run
+=======================================  ==========  ==========  ==========
+Root pads                                16                      C6
+Banks' registers behind the top          0.09 ns     0.16 ns     C6
+SRAM clock pins ahead, branch at root    4.29 ns     1.93 ns     C6
+SRAM clock pins ahead, branch after pads 1.60 ns     0.80 ns     C6
+Floor of that offset                     0.8 ns      0.35 ns     section 4.4
+=======================================  ==========  ==========  ==========
 
 11.3 Scan
 ---------

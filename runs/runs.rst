@@ -46,6 +46,26 @@ P14   erb         detailed placement, context    +0.144    0.000      n/a     1,
                   SRAMs in a 177.7 um band
 C3    erb         clock tree (P14), stopped in   n/a       n/a        n/a     n/a        n/a    n/a
                   legalization
+P15   erb         detailed placement, six band   +0.093    0.000      n/a     1,964      n/a    745,337
+                  rows, density 0.55
+P16   erb         detailed placement, band rows  +0.143    0.000      n/a     1,758      n/a    745,492
+                  east of the SRAMs
+C4    erb         clock tree (P16), stopped in   n/a       n/a        n/a     n/a        n/a    n/a
+                  legalization (pads in band)
+C5    erb         clock tree (P16), pads at the  n/a       n/a        n/a     n/a        n/a    n/a
+                  port, stopped in legalization
+P17   erb         global placement, 14 band      -8.107    -1,691.2   n/a     n/a        n/a    n/a
+                  rows (buffering kept, +152%)
+P18   erb         global placement, 10 rows,     -7.692    -1,640.9   n/a     n/a        n/a    n/a
+                  SRAMs 300 um east (same)
+P19   erb         detailed placement, 14 band    -0.205    -0.295     n/a     0          n/a    693,917
+                  rows, virtual timing passes
+P20   erb         detailed placement, 10 rows,   -0.754    -3.946     n/a     0          n/a    694,540
+                  SRAMs 300 um east
+C6    erb         clock tree and repair (P19)    -0.777    -44.484    +0.049  n/a        n/a    n/a
+C7    erb         clock tree and repair (P20)    -1.251    -47.358    +0.047  n/a        n/a    n/a
+G2    erb         global route (C6), stopped in  -1.142    n/a        -0.683  0          n/a    n/a
+                  setup repair (GRT-0232)
 B1    erb_bank    detailed placement, 96 cells,  +0.178    0.000      n/a     0          n/a    228,446
                   2,769.1 x 529.2 um
 R1    erb_bank    GDS, first route (B1)          -0.554    -3.015     -0.059  0          0      294,030
@@ -495,9 +515,136 @@ failed on one capture flop at the east end of the band rows::
    [INFO DPL-0035]  u_append.ctx_wr_record_q\[31\]_reg
    [ERROR DPL-0036] Detailed placement failed.
 
-The flop stands at x = 1,890.7 um against the end of its row (1,913.8 um), and the clock buffers
-added beside the SRAMs took the last free sites within its reach. A second attempt, which let legalization move
+The flop stands at x = 1,890.7 um against the end of its row (1,913.8 um), where 164 clock
+repeaters had been stacked before legalization (section 2.16 gives the cause). A second attempt, which let legalization move
 cells up to 800 um along the rows and 40 um across them, failed on one repair buffer instead
 (``wire76770``). Its place was not read, since the stage writes no database when legalization fails. The timing repair after the tree,
 global and detailed routing of the top have not run on this floorplan.
 
+
+2.16 C4 and C5: Why the Top's Tree Could Not Be Legalized
+----------------------------------------------------------
+
+The cause of the C3 failure was found in the flow's own step that moves cells onto rows before
+legalization. The clock branches to the east strip and to the bank clock pins cross the band east
+of the context SRAMs and the bank column, where the floorplan left no rows. Their repeaters were
+moved to the nearest row site, which for all of them was the east end of the band rows over the
+SRAMs (x = 1,909.8 um), and 164 cells were stacked there. The flow now keeps the band's rows from
+strip to strip and holds the placer out of the part east of the SRAMs with a soft blockage, which
+is lifted after global placement, so that clock and repair buffers are legalized where the wires
+need them. A cell moved onto a row is now kept clear of the row's end by its own width.
+
+Run C4 built the tree on run P16 (below) with these changes. Legalization still failed on seven
+cells in the band rows. The saved database (``cts_failed.odb``) showed that ``insert_buffer`` had
+left all 19 root pads beside the band's root buffer, in the band rows, and that the band rows over
+the SRAMs were about 83% full at their west end (500 um of cells for each 100 um of row, over six
+rows). The pads now stand beside the clock port. With that (run C5) legalization failed on five
+append flops in the same rows::
+
+   [INFO DPL-0035]  u_append.ctx_capture_q\[49\]_reg
+   [INFO DPL-0035]  u_append.scan_record\[12\]_reg
+   [ERROR DPL-0036] Detailed placement failed.
+
+So the band rows themselves are too few for the flops and logic that gather at the SRAM pins.
+
+Both runs measured the SRAM offsets with the SRAM branch at the clock port and then moved down the
+chain of root pads. At the port the SRAMs took the edge 4.26 ns (slow) and 1.88 ns (fast) before
+their flops, so a read would reach its capture flop inside the hold window at the fast corner. After
+all 19 pads the offsets are 1.20 ns and 0.48 ns, above the floors of 0.8 and 0.35 ns, and the branch
+now stays there.
+
+=======================================  ==============  ==============  ==============
+Figure                                   C3              C4              C5
+=======================================  ==============  ==============  ==============
+Placement                                P14             P16             P16
+Root pads                                19              19              15
+Banks' registers behind the top, slow    0.13 ns         0.09 ns         not read
+SRAM offset, slow / fast                 4.09 / 1.84 ns  1.20 / 0.48 ns  1.69 / 0.85 ns
+Cells stacked onto rows                  164             53              34
+Cells the legalizer could not place      1               7               5
+=======================================  ==============  ==============  ==============
+
+2.17 P15 to P18: The Band's Wires and the Placer's Timing Pass
+---------------------------------------------------------------
+
+Run P15 took six band rows and a placement density of 0.55 in place of 0.70, since the strips start
+at 40% and the placer packed the crossbar's cells into one spot of the west strip. Run P16 added the
+band's rows east of the SRAMs and set the SRAMs' Metal5 straps at the top to a 40 um pitch (from 20
+um). The overflow estimates came out at 1,964 and 1,758, against 1,390 in run P14. The crossbar spot
+at x = 200 to 400 um, y = 1,400 to 1,600 um fell from 738 to 647, and the rest lies in the band at
+its west end.
+
+Over the context SRAMs the global router gives Metal5 a horizontal capacity of 6 in a 7.2 um cell,
+and 2 to 3 where a strap runs, against 24 to 28 over rows. With the straps over one SRAM removed
+(probe G1) it reads 6 everywhere, so the straps account only for the low rows. The band's wires were
+counted on the placed P16 database: 304 nets with a pin below 250 um cross the line x = 600 um and
+209 lie wholly below it, against about 210 tracks in the band at that line (rows and SRAM). Most of
+them join the SRAM flops to the append logic in the west strip.
+
+Two floorplans follow from this: fourteen band rows with the SRAMs where they were (run P17, die
+3,595.2 x 2,396.5 um, 8.62 mm²), and ten rows with the SRAMs moved 300 um east, so that band rows
+west of them take the append logic beside the SRAMs (run P18, 3,572.2 x 2,381.4 um, 8.51 mm²).
+Both placements failed on timing before any repair (WNS -8.1 and -7.7 ns, the worst slack before
+the first repair pass; the runs were stopped there). The placer's log showed
+why::
+
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 1005017.750 um^2 (+152.46%)
+   [INFO GPL-1001] Global placement finished at iteration 282
+
+The placer buffers the netlist for timing at two overflow levels and keeps the changes. The second
+pass normally undoes most of the first (-55% in run P14), but with more free rows the seeded start
+lies below the second level and that pass never ran, so the cells kept 2.5 times their area. The
+top now runs the placer's timing passes virtually (``place_keep_resize`` 0.0), and leaves the
+buffering to the repair after placement. The routability mode is off at the top as well, since its
+estimate reads about eight times the capacity over the bank stack in every run and gives up.
+
+2.18 P19 to G2: The Placed Top Routes Globally
+------------------------------------------------
+
+With the placer's timing passes virtual, both floorplans place with no overflow in the flow's
+global-route estimate (runs P19 and P20), and the cell area falls from 745,492 to 693,917 um²,
+since the placer's kept buffering had also inflated run P14. Run P19 (fourteen rows) ends 0.2 ns
+short with ideal clocks and run P20 (SRAMs moved east) 0.75 ns short, so P19 is kept. Its band rows
+over the SRAMs are 38% full, and the tree on it (run C6) legalizes at the first attempt::
+
+   clock root west   4129 sinks at 270.1 1134.0
+   clock root east   1886 sinks at 3424.3 1239.8
+   clock root band    253 sinks at 1082.8 170.1
+   SRAM trunk after 16 of 16 pads: slow 1.6043664174958394 fast 0.7987090988592627
+
+===============================  ==============  ==============
+Figure                           P19 / C6        P20 / C7
+===============================  ==============  ==============
+Die (um)                         3,595.2 x       3,572.2 x
+                                 2,396.5         2,381.4
+Die area (mm2)                   8.62            8.51
+Band (um)                        211.7           196.6
+Strip utilization                37.0%           38.3%
+Placed WNS, ideal clocks (ns)    -0.205          -0.754
+Overflow estimate                0               0
+Root pads                        16              16
+Banks' registers behind, slow    0.085 ns        0.083 ns
+Banks' registers behind, fast    0.159 ns        0.158 ns
+SRAM offset, slow / fast         1.60 / 0.80 ns  1.61 / 0.81 ns
+WNS after the tree and repair    -0.777 ns       -1.251 ns
+Hold after repair                +0.049 ns       +0.047 ns
+===============================  ==============  ==============
+
+The worst path after the tree runs from the append engine's round-robin register in the west strip
+through 7.8 ns of logic and wire into an SRAM write-data flop beside its pin in the band
+(``u_append.ctx_wr_record_q[16]_reg``).
+
+The grt stage on run C6 (run G2) routed every net with no overflow in 22 seconds::
+
+   Total          2277166        490278           21.53%             0 /  0 /  0
+   worst slack max -1.142
+   worst slack min -0.683
+
+The setup repair on the global routes then stopped in its own incremental reroute::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion report names one cell at x = 1,188 to 1,195 um, y = 180 to 187 um, where the band
+rows meet the 12 um gap between the two context SRAMs, with a vertical capacity of 21 and a usage of
+46. The nets in it were not read. So the top still has no saved global route, and hold at the fast
+corner on global-route parasitics (-0.683 ns) was not repaired. Detailed routing has not run.
