@@ -234,7 +234,8 @@ global_route -end_incremental -congestion_report_file $out/fix_congestion.rpt
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -top_routing_layer $max_routing_layer -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -242,7 +243,7 @@ detailed_route -top_routing_layer $max_routing_layer -output_drc $out/fix_drc.rp
 set rounds 0
 while {$rounds < 5 && [check_antennas]} {
   repair_antennas
-  detailed_route -top_routing_layer $max_routing_layer -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
   incr rounds
 }
 set antenna_nets [check_antennas -report_file $out/fix_antenna.rpt]

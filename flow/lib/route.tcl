@@ -6,10 +6,14 @@ read_db $out/grt.odb
 set_routing_rc
 read_guides $out/grt.guide
 
+# The global router was given one layer more than the level routes on, with
+# no capacity there. The detailed router stops at the level's own top layer.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -top_routing_layer $max_routing_layer -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas on the routed wires
@@ -19,7 +23,7 @@ detailed_route -top_routing_layer $max_routing_layer -output_drc $out/route_drc.
 set rounds 0
 while {$rounds < 5 && [check_antennas]} {
   repair_antennas
-  detailed_route -top_routing_layer $max_routing_layer -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
   incr rounds
 }
 check_antennas -report_file $out/route_antenna.rpt
