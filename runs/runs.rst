@@ -74,6 +74,8 @@ S2    erb_bank    GDS, sign-off RC in the flow,  +0.153    0.000      -0.057  0 
 S3    erb_bank    GDS, post-route timing ECO     +0.359    0.000      +0.039  0          0      296,752
 S4    erb_bank    GDS, capacitance repair in     +0.376    0.000      +0.039  0          0      296,790
                   the ECO
+S5    erb_bank    GDS, clean checkout at         +0.376    0.000      +0.039  0          0      296,789
+                  ``1c46806``
 ====  ==========  =============================  ========  =========  ======  =========  =====  ===========
 
 2 Records

@@ -285,6 +285,29 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 puts "fixed [fix_sram_flops [concat $context_srams [list $queue_sram]] $sram_halo $sram_flop_slide] SRAM-side flops"
 
+# The write-side flops only start beside their SRAM and are left to the
+# placer. Their SRAM takes the clock at least 0.8 ns (slow) ahead of them,
+# which holds the input pins, and its negative setup leaves the wire over
+# 5 ns. The logic in front of them lies in the west strip and beside the
+# append engine, so a flop fixed at the pins put the long wire into the
+# worst path of the context and completion writes.
+set released 0
+foreach sram [concat $context_srams [list $queue_sram]] {
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DIN* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      set flop [$other getInst]
+      if {[$other isOutputSignal] && [[$flop getMaster] isSequential] && [$flop getPlacementStatus] eq "FIRM"} {
+        $flop setPlacementStatus PLACED
+        incr released
+      }
+    }
+  }
+}
+puts "released $released write-side flops"
+
 # ----------------------------------------------------------------------------
 # Edge pins
 # ----------------------------------------------------------------------------

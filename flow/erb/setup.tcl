@@ -76,7 +76,10 @@ set scan_group_gap  200.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set global_route_top_layer TopMetal2
-set layer_adjustment  {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 and Metal3 keep the bank's reserves. At 0.30 and 0.25 the detailed
+# router's first pass left 10,727 shorts on Metal2.
+set layer_adjustment  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set full_reroute      1
 
 # Diodes at the partition edge: "inputs" beside the first gate of each input,
 # "block_loads" beside each gate that a hardened block drives

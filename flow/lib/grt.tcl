@@ -84,19 +84,35 @@ global_route -congestion_iterations 100 -congestion_report_file $out/route_conge
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
-# Timing is repaired against the global routes, and the moved and new cells
-# are routed again incrementally.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $out/grt_first_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $out/grt_first_hold_ends.rpt
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-settle_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+# The resizer reroutes its changes incrementally when its parasitics come
+# from global routes. On a level that sets full_reroute, that router stops
+# with an edge usage of 65535 (GRT-0228, GRT-0229), an underflow. There the
+# repair takes placement estimates for the nets that it changes, every other
+# net keeps its global-route parasitics, and the repaired placement is
+# routed again in full. Hold is left to the routed stage there, since the
+# estimates of the changed nets differ from their routes by up to 0.7 ns.
+if {[info exists full_reroute] && $full_reroute} {
+  est::set_parasitics_src placement
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  settle_cells
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $out/route_congestion_repair.rpt -verbose
+} else {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  settle_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

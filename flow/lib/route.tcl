@@ -20,13 +20,21 @@ detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
 # ----------------------------------------------------------------------------
 # The global router's estimate misses a few nets. Diodes are added where the
 # detailed wires break the rule, and the router mends the nets it touched.
+# The filler is taken out for the diodes, which the legalizer places, and
+# put back once the wires are mended.
 set rounds 0
 while {$rounds < 5 && [check_antennas]} {
+  remove_fillers
   repair_antennas
   detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
   incr rounds
 }
 check_antennas -report_file $out/route_antenna.rpt
+if {$rounds} {
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+}
 write_stage route
 
 # ----------------------------------------------------------------------------
