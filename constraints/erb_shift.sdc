@@ -8,8 +8,6 @@ set period 40.0
 # ----------------------------------------------------------------------------
 # Shift clocks
 # ----------------------------------------------------------------------------
-# The tester drives both shift clocks in phase, so paths between them are
-# timed as synchronous.
 create_clock -name clk  -period $period [get_ports clk]
 create_clock -name pclk -period $period [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk pclk}]
@@ -72,3 +70,16 @@ set_input_delay {*}$register -min 0.0     [get_ports presetn]
 # to the bank pins.
 set_max_delay 20.0 -ignore_clock_latency -to [get_pins u_bank*/rst_n]
 set_false_path -hold -to [get_pins u_bank*/rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between the shift clocks
+# ----------------------------------------------------------------------------
+# No chain crosses between the clocks, and with the scan enable high every
+# flop takes its scan input, so the register port's crossings carry no data
+# in shift. They keep the bound of the functional mode, and hold does not
+# apply: the core tree reaches its registers about 6 ns after the register
+# port's tree.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

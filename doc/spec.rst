@@ -841,7 +841,11 @@ channels between the banks are 18.9 um, five rows. They keep no rows and carry w
 placer is kept out of the bank column above the band. The two context SRAMs stand side by side in a
 band under ``u_bank3``, from the west end of the bank column, in MX with their pins facing north onto
 fourteen rows of capture flops. Those rows run on into the west strip, where the append logic lies,
-and east across the band to the east strip. The
+and east across the band to the east strip. At the top only the capture flops stay fixed. The flops
+that drive the three SRAMs' data inputs start beside their pins and are left to the placer, since
+the SRAM clock leads them by more than the floor of section 4.4, which holds the inputs, and the
+inputs' setup leaves over 5 ns for the wire. Fixed at the pins, they put the wire from the append
+logic into its worst path (-0.777 ns after the tree in run C6, +0.021 ns in run C8). The
 strips hold the other cells and the queue SRAM. Because the bank keeps the width of its SRAM row,
 the 3:2 condition is solved for the core height H:
 
@@ -1103,7 +1107,8 @@ cts        cts.tcl, clock.tcl  clock tree of section 11, setup and hold repair w
 grt        grt.tcl             fences removed, edge diodes, global route, repair on the
                                global routes, antenna repair, filler
 
-route      route.tcl           detailed route and antenna rounds
+route      route.tcl           detailed route and antenna rounds, with the filler taken out
+                               for the diodes
 
 fix        fix.tcl             post-route repair (section 12.4)
 
@@ -1169,8 +1174,18 @@ capacitance and slew with a 10% margin, setup with a 0.30 ns margin and hold wit
 functional mode, and hold in the shift mode, which adds the removal checks of the reset
 synchronizers. Cells that the repair left alone are locked while new and resized cells are
 legalized, and the nets whose pins changed or moved are routed again, followed by antenna rounds and
-filler. The stage fails, and keeps its database as ``fix_failed.odb``, when a slack of either mode
-at either corner is negative or an antenna or router fault is left. Its result on the bank is given
+filler. The stage fails, and keeps its database as ``fix_failed.odb``, when an antenna or router
+fault is left. A slack that stays negative is written to ``fix_summary.txt`` and the level goes on
+to GDS, so that sign-off judges its layout too and fails on the slack.
+
+The top sets ``full_reroute``. Its global router stops in the incremental reroute that the resizer
+drives (GRT-0228 and GRT-0229, an edge usage of 65535) and in the one that the repair starts on the
+routed database (GRT-0703). At the ``grt`` stage the top therefore repairs setup on placement
+estimates for the nets that it changes, keeps the global-route parasitics of every other net, and
+routes the whole placement again, which takes under a minute. Hold is left to the ``fix`` stage
+there, because the estimate of a changed net can be 0.7 ns off its route. In the ``fix`` stage the
+touched nets get their guides from a full global route, and the detailed router keeps the wires of
+every other net. Its result on the bank is given
 in the following table.
 
 ========================================  ==========  ======

@@ -11,7 +11,9 @@ Runs
 
 Every run that decided something is listed in the following table. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derate and 250 ps setup uncertainty, with ideal clocks up to the clock
-tree. Overflow is the global-route estimate taken after placement. For the routed runs (R1, S2)
+tree. Overflow is the global-route estimate taken after placement. For the top's routed run R3,
+slack and hold come from the ``fix`` stage's measuring sessions on the scaled extraction of the
+routed database, before its repair. For the routed runs (R1, S2)
 slack, hold and area are the figures of the ``signoff run`` on the GDS (slack at slow with max RC,
 hold the worst over modes and corners, area without filler), and DRC counts the router's markers.
 
@@ -66,6 +68,20 @@ C6    erb         clock tree and repair (P19)    -0.777    -44.484    +0.049  n/
 C7    erb         clock tree and repair (P20)    -1.251    -47.358    +0.047  n/a        n/a    n/a
 G2    erb         global route (C6), stopped in  -1.142    n/a        -0.683  0          n/a    n/a
                   setup repair (GRT-0232)
+G3    erb         global route (C6), stopped in  -1.142    n/a        -0.683  0          n/a    n/a
+                  repair (GRT-0229)
+G4    erb         G3 without clock NDR, stopped  -1.102    n/a        n/a     0          n/a    n/a
+                  in repair (GRT-0228)
+G5    erb         global route (C6), repair on   -1.018    n/a        -0.637  0          n/a    n/a
+                  estimates, full reroute
+R2    erb         detailed route (G5), stopped   n/a       n/a        n/a     0          0      n/a
+                  in antenna repair (DPL-0036)
+P21   erb         detailed placement, write      +0.032    0.000      n/a     0          n/a    690,218
+                  flops free, bank reserves
+C8    erb         clock tree and repair (P21)    +0.021    0.000      +0.053  n/a        n/a    n/a
+G6    erb         global route (C8), repair on   -1.063    n/a        -0.333  0          n/a    n/a
+                  estimates, full reroute
+R3    erb         detailed route (G6)            -1.778    n/a        -5.479  0          0      n/a
 B1    erb_bank    detailed placement, 96 cells,  +0.178    0.000      n/a     0          n/a    228,446
                   2,769.1 x 529.2 um
 R1    erb_bank    GDS, first route (B1)          -0.554    -3.015     -0.059  0          0      294,030
@@ -650,3 +666,34 @@ The congestion report names one cell at x = 1,188 to 1,195 um, y = 180 to 187 um
 rows meet the 12 um gap between the two context SRAMs, with a vertical capacity of 21 and a usage of
 46. The nets in it were not read. So the top still has no saved global route, and hold at the fast
 corner on global-route parasitics (-0.683 ns) was not repaired. Detailed routing has not run.
+
+2.19 G3 to G5: The Setup Repair on Global Routes
+------------------------------------------------
+
+The resizer times its changes on global-route parasitics by routing them again incrementally, and
+on the top that router stopped in every form tried. Run G3 set ``-allow_congestion`` on the
+incremental route, so that the congested cell of run G2 could pass, and run G4 also took the clock
+tree's non-default rules off its nets, which is the known cause of a similar fault. Both stopped at
+the first update of the repair, with a usage that has wrapped below zero::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (59, 120) usage=65535 limit=3100
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (68, 68) usage=65535 limit=3500
+
+Run G5 repairs on placement estimates for the nets that it changes, while every other net keeps its
+global-route parasitics, and then routes the whole placement again. The global router routes the
+top in 20 to 35 seconds, so the full route costs little. The repair reported -0.774 ns, and the new
+route read -1.018 ns. Hold read +0.050 ns to the repair and -0.637 ns on the new routes: the
+estimate of one wire from a bank's scan output to its port was 1.07 ns on placement and 0.36 ns on
+the global route. Hold is therefore left to the routed stage, which repairs on extracted
+parasitics. A level that sets ``full_reroute`` takes this path, and the bank keeps the incremental
+one, with which it signs off.
+
+A detailed route of run G5 (run R2) started from 25,439 violations, 10,727 of them shorts on Metal2,
+and ended clean after seven passes in about 30 minutes on six threads. Its antenna repair then
+stopped, because the filler left no room for the diodes::
+
+   [WARNING DPL-0037] Use remove_fillers before detailed placement.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The route stage now takes the filler out for each antenna round and puts it back at the end, and
+the top's Metal2 and Metal3 keep the bank's reserves (0.65 and 0.50 in place of 0.30 and 0.25).

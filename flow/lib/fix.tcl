@@ -153,7 +153,15 @@ time_mode before func
 # ----------------------------------------------------------------------------
 remove_fillers
 set states_before [instance_states]
-global_route -start_incremental
+
+# A level that sets full_reroute has no incremental global route: its
+# router stops there (GRT-0703 in the repair, GRT-0228 at the grt stage).
+# Its touched nets get new guides from a full global route instead, and
+# the detailed router keeps the wires of every other net.
+set incremental [expr {!([info exists full_reroute] && $full_reroute)}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # Capacitance and slew first: detailed wires can load a driver past the
 # Liberty limit that the estimates at placement kept clear.
@@ -229,7 +237,12 @@ foreach name [dict keys $touched] {
 }
 puts "changed instances: $changed, nets routed again: $rewired"
 
-global_route -end_incremental -congestion_report_file $out/fix_congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $out/fix_congestion.rpt
+} else {
+  set_routing_adjustments
+  global_route -congestion_iterations 100 -congestion_report_file $out/fix_congestion.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -292,9 +305,14 @@ puts $channel [format "%-26s %8d" "run time s" [expr {[clock seconds] - $start}]
 close $channel
 puts [exec cat $out/fix_summary.txt]
 
-# A stage that leaves a miss stops the build, and keeps its database
-# under another name for inspection.
-if {$worst < 0.0 || $antenna_nets > 0 || $violations > 0} {
+# A stage that leaves an antenna or router fault stops the build, and keeps
+# its database under another name for inspection. A slack miss is left in
+# the summary and goes on to GDS, where sign-off fails on it, so that a
+# level that misses timing still gets its layout checks.
+if {$worst < 0.0} {
+  utl::warn FLW 132 "the repair left a slack of [format %.3f $worst] ns (see $out/fix_summary.txt)"
+}
+if {$antenna_nets > 0 || $violations > 0} {
   file rename -force $out/fix.odb $out/fix_failed.odb
-  utl::error FLW 131 "the ECO left timing, antenna or router faults (see $out/fix_summary.txt)"
+  utl::error FLW 131 "the repair left antenna or router faults (see $out/fix_summary.txt)"
 }
