@@ -1122,9 +1122,8 @@ views      views.tcl           Liberty at the slow, typical and fast corners, on
                                session, and the abstract LEF
 =========  ==================  ==============================================================
 
-The top reads the bank through the abstract and the timing views of the bank's final database. The
-bank has run every stage (run S4). The top has run up to ``place`` (run P10), its clock tree only
-outside the saved stages (run C2), and none of the later stages. CI runs the bank up to the
+The top reads the bank through the abstract and the timing views of the bank's final database.
+Both levels have run every stage to GDS (runs S5 and F1). CI runs the bank up to the
 ``checks`` stage, and places it for the floorplan check.
 
 12.2 Parasitics

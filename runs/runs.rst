@@ -11,9 +11,9 @@ Runs
 
 Every run that decided something is listed in the following table. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derate and 250 ps setup uncertainty, with ideal clocks up to the clock
-tree. Overflow is the global-route estimate taken after placement. For the top's routed run R3,
+tree. Overflow is the global-route estimate taken after placement. For the top's runs R3 and F1,
 slack and hold come from the ``fix`` stage's measuring sessions on the scaled extraction of the
-routed database, before its repair. For the routed runs (R1, S2)
+routed database, before and after its repair. For the routed runs (R1, S2)
 slack, hold and area are the figures of the ``signoff run`` on the GDS (slack at slow with max RC,
 hold the worst over modes and corners, area without filler), and DRC counts the router's markers.
 
@@ -82,6 +82,8 @@ C8    erb         clock tree and repair (P21)    +0.021    0.000      +0.053  n/
 G6    erb         global route (C8), repair on   -1.063    n/a        -0.333  0          n/a    n/a
                   estimates, full reroute
 R3    erb         detailed route (G6)            -1.778    n/a        -5.479  0          0      n/a
+F1    erb         post-route repair (R3)         -0.669    n/a        -0.124  0          0      n/a
+S6    erb         GDS, sign-off of F1            -0.606    -2.311     -0.089  0          0      n/a
 B1    erb_bank    detailed placement, 96 cells,  +0.178    0.000      n/a     0          n/a    228,446
                   2,769.1 x 529.2 um
 R1    erb_bank    GDS, first route (B1)          -0.554    -3.015     -0.059  0          0      294,030
@@ -697,3 +699,85 @@ stopped, because the filler left no room for the diodes::
 
 The route stage now takes the filler out for each antenna round and puts it back at the end, and
 the top's Metal2 and Metal3 keep the bank's reserves (0.65 and 0.50 in place of 0.30 and 0.25).
+
+2.20 P21 to S6: The Top Routed to GDS
+-------------------------------------
+
+Run C6 put its worst path through the write-data flops of the context SRAMs, which the floorplan
+fixed beside the SRAM pins in the band. Their inputs need no such place: the SRAM clock leads the
+flops by more than the floor of 0.8 ns (slow), which holds the pins, and the pins' negative setup
+leaves over 5 ns for the wire. The floorplan now fixes only the capture flops at the top, and the 89
+write-side flops start beside their pins and are placed freely. With the bank's Metal2 and Metal3
+reserves as well, the placement (run P21) and the tree (run C8) meet setup with the flow's
+estimates:
+
+=======================================  ==============  ==============
+Figure                                   P19 / C6        P21 / C8
+=======================================  ==============  ==============
+Placed WNS, ideal clocks (ns)            -0.205          +0.032
+Cell area after placement (um²)          693,917         690,218
+WNS after the tree and repair (ns)       -0.777          +0.021
+Hold after the tree (ns)                 +0.049          +0.053
+SRAM offset, slow / fast (ns)            1.60 / 0.80     1.62 / 0.82
+=======================================  ==============  ==============
+
+The global route (run G6) read -0.896 ns, and -1.063 ns after its repair and the full reroute, with
+no overflow. The detailed route (run R3) took 22 minutes on eight threads, from 16,026 violations in
+the first pass to none, with no antenna violation. Extracted, it read -1.778 ns at slow. Its worst
+paths run from the append engine's round-robin register through single-drive gates that carry
+long routed wires::
+
+   1.429   10.524 ^ _36142_/Y (sg13g2_a22oi_1)
+   1.603   12.127 v _36147_/Y (sg13g2_nand3_1)
+   2.221   15.691 ^ _60816_/Y (sg13g2_a221oi_1)
+
+The post-route repair (run F1) routed its touched nets from a full global route, since its
+incremental route stopped in the repair::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+It changed 570 instances and routed 1,072 nets again in 17 minutes, with no router or antenna fault:
+
+======  ======  =====  ========  ========
+Mode    Corner  Check  Before    After
+======  ======  =====  ========  ========
+func    slow    setup  -1.778    -0.669
+func    slow    hold   -0.130    -0.124
+func    fast    hold   -0.031    -0.030
+shift   slow    setup  -0.689    +0.409
+shift   slow    hold   -0.299    -0.124
+shift   fast    hold   -0.170    -0.030
+======  ======  =====  ========  ========
+
+Those figures use the flow's extraction scaled beyond sign-off's (section 12.2 of the
+specification). The shift SDC timed the register port's crossings as synchronous and read -5.5 ns
+of hold on them, because the core tree reaches its registers about 6 ns after the register port's
+tree. No chain crosses between the clocks and the scan enable keeps every flop on its scan input, so
+the shift SDC now bounds those crossings as the functional one does. That change reaches only the
+``checks`` and ``fix`` stages, which alone read the shift mode, and the ``checks`` stage gave the
+same result with it.
+
+Sign-off of the top (run S6, ``signoff run signoff/erb.toml`` on the GDS of run F1) ran out of
+memory after 24 of its checks, beside the project's scan shift, and its DRC and LVS ran again on
+their own. The structure and crossing checks first failed on the configuration: the request and
+acknowledge of the register port reset high, so synthesis stores them inverted and the crossing
+leaves their registers, not their nets, and write data bits 31 to 16 are never read. With the
+configuration mended both pass. The misses that remain are these::
+
+   fail setup/func/slow_1p08V_125C: -0.60593 ns (at least 0), u_append.rr_q[0]_reg/Q to ev_error_reg/D; 6 of 13623 endpoints miss, by 2.311 ns in all
+   fail output_hold/func/slow_1p08V_125C: -0.088694 ns (at least 0), u_bank1/scan_out[1] to scan_out[3]; 1 of 204 endpoints miss, by 0.08869 ns in all
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _35179_/B1 2.624 ns (at most 2.507), _35178_/Y 2.623 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 9 pins over; worst dr_cell[2]_reg/Q 721.9 fF (at most 600), dr_cell[3]_reg/Q 717.5 fF (at most 600)
+   fail drop/VDD: 8.2313 % (at most 1.5), 98.8 mV at wire74672 (2011.16, 203.667)
+
+Every cell below 1.17 V (571 of them) stands in one row, the top row of the band at y = 203.6 um,
+from x = 792 to 3,083 um, so that row's rail is fed from its ends only. The capacitance misses are
+the drop-port registers that drive all four banks. The design holds 1,577 delay cells from hold
+repair, which the late kit bans. The project's scan shift passed on all twelve chains of the routed
+top (6,278 cycles at 40 ns), and flat timing read -0.286 ns setup and -0.284 ns hold at slow.
+
+LVS of the top passed 11 of its 12 items in 1,650 seconds; the twelfth asks for the bank's GDS to
+be signed off in a recorded run, and the bank's run S5 was not recorded. The DRC of the top had not
+finished after 90 minutes on two cores, so it is not judged yet. The other checks that the run
+reached (design, size, bench, coverage, placement, grid, antenna, equivalence, parasitics, corners,
+macros, clocks, constraints, exceptions, SDC, gate-level simulation, power and routing) passed.

@@ -53,6 +53,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops at the floorplan and stitched into four chains after placement"
 
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register field is 16 bits, and write data bits 31 to 16 are ignored"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -66,12 +72,14 @@ from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "in test mode the reset bypasses drive every flop from the pins, under the tester's control"
 
+# The request and acknowledge reset high, so synthesis stores them inverted
+# and names them by their registers, whose inverted outputs cross.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.req_n", "u_apb.ack_n", "u_apb.core_ready"]
+from   = ["u_apb.req_n_reg", "u_apb.ack_n_reg", "u_apb.core_ready"]
 reason = "the register port's four-phase request and acknowledge, and the core's reset state"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata", "u_apb.resp_rdata", "u_apb.resp_error"]
-reason = "request fields and response held stable for the whole handshake"
+from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata", "u_apb.link_index", "u_apb.resp_rdata", "u_apb.resp_error"]
+reason = "request fields, the link index decoded from the address, and the response, held stable for the whole handshake"

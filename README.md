@@ -10,40 +10,41 @@ at the top.
 
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
-The picture shows the top with its clock tree (run C6 on placement P19, die 3,595.2 x 2,396.5 um)
-and the bank with its tree in its four places, stacked between the west and east strips above a
-211.7 um band that holds the two
-context SRAMs. SRAMs are blue, flops green and other cells grey. `make picture` draws it from the databases.
+The picture shows the routed top with its filler (run F1, die 3,595.2 x 2,396.5 um) and the bank
+in its four places, stacked between the west and east strips above a 211.7 um band that holds the
+two context SRAMs. SRAMs are blue, flops green and other cells and filler grey. `make picture`
+draws it from the databases.
 
 ## Status
 
 The design is **not signed off**. The bank `erb_bank` is routed to GDS, and its own sign-off run
-(S4) gives **SIGNOFF PASS** (28 checks passed, none open), before the late-kit ECO. The top is
-placed with no global-route overflow (run P19) and its clock tree is a saved stage (run C6), but it
-is not routed: the setup repair after its first clean global route stopped in an incremental
-reroute (run G2), so it has no GDS and no sign-off
-run. The late-kit ECO has not started, and RTL freeze has
-not been declared. Every miss stands in `signoff/pending` with its reason.
+gives **SIGNOFF PASS** (28 checks passed, none open), before the late-kit ECO. The top is routed
+to GDS with no router, antenna or overflow fault (run F1), and its sign-off (run S6) misses setup
+by 0.606 ns on six append-engine endpoints, output hold by 0.089 ns on one scan output, slew and
+capacitance on eleven pins, and static IR drop (8.2% on one row of the band). The late-kit ECO has
+not started, and RTL freeze has not been declared. Every miss stands in `signoff/pending` with its
+reason.
 
 The bank figures come from `signoff run signoff/erb_bank.toml` on the database that `make
-gds-erb_bank` built at commit `290bd67` (run S4 of `runs/runs.rst`, recorded in
-`runs/signoff.csv`). The top figures come from the flow of commit `f27674e`: `make place-erb` (run P19), its clock
-stage run by the same script on that database (run C6) and `make grt-erb` (run G2). The shared
-flow scripts have changed since `290bd67` (cell settling onto rows, the placer's options by level),
-and the bank has not been rebuilt with them. The bench figures come from `signoff run signoff/erb.toml --only
+gds-erb_bank` built from a clean checkout of commit `1c46806` (run S5 of `runs/runs.rst`), which
+gave the same figures and views as run S4 at `290bd67` (recorded in `runs/signoff.csv`). The top
+figures come from `make gds-erb` on the scripts of commit `59b78e0` (runs P21 to F1) and from
+`signoff run signoff/erb.toml` on its GDS (run S6): the whole run stopped out of memory after 24
+checks, LVS ran on its own (`--only drc,lvs`; the DRC had not finished after 90 minutes and is not
+judged), and structure and crossings ran again with the configuration of this commit. The bench figures come from `signoff run signoff/erb.toml --only
 lock,design,bench,coverage,mutants` at commit `574fc10`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (sign-off, max RC); top -0.777 ns after the tree and repair (run C6) | bank closed, top open |
-| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (both modes); top +0.049 ns after the tree (run C6), -0.683 ns on global routes (run G2) | bank closed, top open |
-| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | constrained; top not routed | open |
-| Egress outputs / ready input | 4.2 ns / 4.2 ns | constrained; top not routed | open |
-| APB inputs and outputs | 8 ns | constrained; top not routed | open |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (sign-off, max RC); top -0.606 ns (sign-off, run S6), 6 of 13,623 endpoints | bank closed, top open |
+| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (both modes); top -0.060 ns fast, -0.089 ns slow, at `scan_out[3]` only (run S6) | bank closed, top open |
+| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S6) | closed on the top's first GDS |
+| Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S6) | closed on the top's first GDS |
+| APB inputs and outputs | 8 ns | met in the top's sign-off (run S6) | closed on the top's first GDS |
 | Partition starting utilization | 56% | bank 56.1% (cells and SRAMs over the core) | closed |
 | Top channels between partitions | at most 30 um | 18.9 um | closed |
-| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500, strips at 37.0% and 37.0% at the floorplan, 43.1% and 53.1% placed (run P19) | 3:2 closed on the placement; strips open |
-| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV) | bank closed, top open |
+| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500, strips at 37.0% and 37.0% at the floorplan, 43.7% and 52.1% in the final database (run F1) | 3:2 closed; strips open |
+| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV); top 8.23% (98.8 mV) on VDD, on the top row of the band only (run S6) | bank closed, top open |
 | Append latency | at most 7 cycles | 7 (bench `workload`) | closed on RTL |
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | closed on RTL |
 | Egress | 1 beat a cycle | 1.000 (bench `workload`) | closed on RTL |
@@ -69,13 +70,14 @@ following table (logic cells, with buffers and tie cells counted apart).
 | Level | Synthesis | Placement (logic + buffers + ties) |
 |---|---|---|
 | erb_bank (each) | 7,501 + 554 buffers | 7,501 + 2,207 + 434 = 10,142 |
-| erb | 31,596 + 9,769 buffers | 31,596 + 7,701 + 617 = 39,914 (run P10); 31,722 + 5,986 + 617 = 38,325 in run P19 |
+| erb | 31,596 + 9,769 buffers | 31,596 + 7,701 + 617 = 39,914 (run P10); 31,722 + 5,854 + 617 = 38,193 in run P21 |
 | All (top and four banks) | | 80,482 |
 
 `CELLS_PER_BANK` is 96, the lowest setting accepted, because it comes nearest 74,000 placed cells
 (89,689 at 128). The routed bank counts 12,152 placed cells in sign-off, with its clock tree, hold
-buffers and antenna diodes. The top is 40,000 cells against 14,000 planned, and it holds the rest
-of the excess.
+buffers and antenna diodes. The routed top (run F1) holds 41,578 cells without filler and diodes,
+1,577 of them delay cells from hold repair, and 981 antenna diodes, so the two levels hold about
+90,200 cells. The top is 40,000 cells against 14,000 planned, and it holds the rest of the excess.
 
 ## Building
 
@@ -100,25 +102,26 @@ The project's own checks stand beside the sign-off command for what it does not 
 through every chain in Icarus (`scripts/scan_shift.py`), flat timing of the top with the banks'
 netlists and SPEF in OpenSTA (`scripts/flat_timing.tcl`), the four-state check after reset
 (`scripts/four_state.sh`) and the floorplan and scan targets (`scripts/check_floorplan.tcl`). Each
-is seen to fail on a case in `tests/cases/`. The scan shift passed on the placed netlists of both
-levels (bank chains of 1,244 and 1,245 flops, top chains 8 to 11 of 2,093, 2,093, 2,094 and 71, on
-the placement of run P14; it has not run on run P19); flat
-timing has run only on placed netlists without SPEF, since the top is not routed.
+is seen to fail on a case in `tests/cases/`. On the final databases (runs S5 and F1) the scan
+shift passed through all twelve chains of the top (6,278 cycles at 40 ns) and both chains of the
+bank, and the four-state check passed. Flat timing read -0.286 ns setup (func, slow) and -0.284 ns
+hold (shift, slow), and the floorplan check fails the top's strips (43.7% and 52.1% against the
+banks' 56.1%).
 
 ## Open
 
-- Top routing: the placed top (run P19) and the global route of the top with its tree (run G2)
-  show no overflow, but the setup repair on the global routes stopped with GRT-0232 in its own
-  incremental reroute, on one cell where the band rows meet the gap between the context SRAMs
-  (vertical capacity 21, usage 46). The nets there were not read. Detailed routing has not run.
-- Top timing: -0.777 ns after the tree and repair (run C6), on paths from the append engine in the
-  west strip to the SRAM write-data flops beside their pins in the band; -1.142 ns setup and
-  -0.683 ns hold on global-route parasitics, not repaired (run G2).
+- Top setup: -0.606 ns at slow on six endpoints (run S6), from the append engine's round-robin
+  register through its context computation to `u_append.ctx_wr_record_q` and `ev_error`. The
+  routed wires cost about 1.8 ns against the flow's placement estimates on these paths.
+- Top hold at `scan_out[3]` (-0.089 ns), slew on two pins and capacitance on nine (the drop-port
+  registers that drive all four banks).
+- Top IR drop: 8.2% on the top row of the band, whose rail is fed from its ends only.
 - Top outline: the band needs fourteen rows for the wires and flops at the SRAM pins, so the die is
   8.62 mm2, 6.3% over the 8.11 mm2 of the tight outline, and the strips start at 37%, 19 points under
   the banks, which the floorplan check fails.
-- RTL freeze is not declared, since the top's timing may still call for an RTL change at the
-  SRAM write path. The RTL has not changed since commit `d5f38f4`.
+- The top holds 1,577 delay cells from hold repair, which the late kit bans.
+- RTL freeze is not declared, since the top's setup miss lies in one cycle of the append engine
+  and may still call for an RTL change there. The RTL has not changed since commit `d5f38f4`.
 - The late-kit derivation and the ECO of both levels, and the hand-off views of the top.
 
 ## Documents
