@@ -982,7 +982,9 @@ queue SRAM is turned, so its Metal4 supply bars lie flat and TopMetal1 straps ab
 vias. TopMetal1 is kept out of the bank column while the top's grid is built, because the chip grid
 would leave short stubs in the channels that it cannot join to anything. Over the band it stays,
 since the band's rows and the context SRAMs' straps reach the grid only through it. The
-obstruction is removed afterwards, so that signals can use TopMetal1 over the banks. Because the
+obstruction starts halfway up the row halo under the stack, so that the TopMetal1 straps of the band
+run 5 um past its top rail and drop a via stack onto it. The obstruction is removed afterwards, so
+that signals can use TopMetal1 over the banks. Because the
 drops of the two levels add, the static IR-drop limit of 3% is shared as 1.5% at each level, the bank's
 measured from its TopMetal1 pins and the top's from TopMetal2 to those pins and to its own cells.
 
@@ -1177,6 +1179,20 @@ filler. The stage fails, and keeps its database as ``fix_failed.odb``, when an a
 fault is left. A slack that stays negative is written to ``fix_summary.txt`` and the level goes on
 to GDS, so that sign-off judges its layout too and fails on the slack.
 
+The top's long wires detour round the SRAMs and the bank stack. On the routed top (run F1) nets
+above 150 fF extracted 29% above their placement estimate, against 2% for nets below 20 fF. The
+repairs with the tree built (``cts`` and ``grt`` stages), which work on placement estimates,
+therefore keep a setup margin of 0.3 ns at the top, against 0.05 ns in the bank, and four steps of
+the ``fix`` stage serve the top alone. The registers that drive all four banks (drop, link and free
+ports) get an ``sg13g2_buf_8`` beside them when their extracted load or slew comes within 15% of the Liberty
+limit, and the buffer takes the whole routed wire. Chains of three or more single-load buffers that
+an earlier setup repair strung on one wire are removed before the repair, since such a chain of
+eleven drive-1 buffers held 1.1 ns of the top's worst path in run F1. An output port that the
+extraction finds short of hold gets ``sg13g2_buf_2`` cells ahead of it, one for each 0.05 ns
+missing, because the resizer leaves a hold miss behind a port buffer alone. The top also runs the
+stage in two rounds while a slack is missed, the second on the extraction of the first, so that the
+wires of the first round's new cells are measured rather than estimated.
+
 The top sets ``full_reroute``. Its global router stops in the incremental reroute that the resizer
 drives (GRT-0228 and GRT-0229, an edge usage of 65535) and in the one that the repair starts on the
 routed database (GRT-0703). At the ``grt`` stage the top therefore repairs setup on placement
@@ -1206,3 +1222,7 @@ Once the block signs off, the late kit is derived by script from the installed o
 ``sg13g2_buf_1``, and scales the capacitance of Metal1 to Metal5 by 1.1 in the flow's layer RC and
 in the extraction rules. The ECO replaces banned cells and repairs timing on each signed-off routed
 database, the bank first and then the top with the bank's new views, against the same targets.
+
+The top already leaves the five cells out of its synthesis and of every repair, so that its hold is
+met with buffers and its ECO has no cell to replace. The bank was signed off before that choice and
+holds 231 delay cells and its synthesized drive-1 cells, which its ECO replaces.

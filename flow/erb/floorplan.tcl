@@ -212,9 +212,12 @@ create_blockage -region [list $sram_east $margin_y [expr {$bank_x2 + $row_halo}]
 # The chip grid would leave short TopMetal1 stubs in the channels, which it
 # cannot join to anything, so TopMetal1 is kept out of the bank column while
 # the grid is built. In the band it stays, because the rows there and the
-# context SRAMs' Metal5 straps reach the grid only through it.
+# context SRAMs' Metal5 straps reach the grid only through it. The keep-out
+# starts halfway up the row halo: starting at the band's top edge, it left
+# the top rail of the band without a via stack and fed from its ends only.
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
-odb::dbObstruction_create $block $top_metal1 [to_dbu $bank_x] [to_dbu $band_top] [to_dbu $bank_x2] [to_dbu $core_top]
+odb::dbObstruction_create $block $top_metal1 [to_dbu $bank_x] [to_dbu [expr {$band_top + $row_halo / 2}]] \
+  [to_dbu $bank_x2] [to_dbu $core_top]
 
 # ----------------------------------------------------------------------------
 # SRAMs

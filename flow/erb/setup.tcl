@@ -24,6 +24,12 @@ set hard_blocks  [list erb_bank [dict create \
   fast $bank_views/erb_bank_fast.lib]]
 set clock_period 8.333
 
+# The kit's late update bans the delay gates and the drive-1 inverter and
+# buffer. The top leaves them out of synthesis and of every repair, so that
+# its hold is met with buffers and the update finds none of them here.
+lappend dont_use sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+  sg13g2_inv_1 sg13g2_buf_1
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -80,6 +86,21 @@ set global_route_top_layer TopMetal2
 # router's first pass left 10,727 shorts on Metal2.
 set layer_adjustment  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set full_reroute      1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Long wires at the top detour round the SRAMs and the bank stack. On the
+# routed top, nets above 150 fF extract 29% above their placement estimate
+# (40% at the median) and nets below 20 fF within 2%. The repairs on
+# placement estimates therefore keep a wider setup margin, and after
+# routing the registers that drive all four banks get a strong buffer.
+set setup_repair_margin 0.3
+set electrical_buffer sg13g2_buf_8
+set electrical_margin 0.15
+set fix_rounds        2
+set port_hold_buffer  sg13g2_buf_2
+set port_hold_step    0.05
 
 # Diodes at the partition edge: "inputs" beside the first gate of each input,
 # "block_loads" beside each gate that a hardened block drives

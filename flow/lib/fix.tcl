@@ -62,6 +62,11 @@ proc measure {db tag mode} {
   set log $::out/fix_${tag}_$mode.log
   exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit flow/lib/fix.tcl > $log 2>@1
   unset ::env(MEASURE_DB) ::env(MEASURE_TAG) ::env(MEASURE_MODE)
+  return [logged_slacks $tag $mode]
+}
+
+proc logged_slacks {tag mode} {
+  set log $::out/fix_${tag}_$mode.log
   set channel [open $log]
   set found [regexp -inline {slacks \{([^\n]*)\}} [read $channel]]
   close $channel
@@ -69,6 +74,11 @@ proc measure {db tag mode} {
     utl::error FLW 130 "no slacks in $log"
   }
   return [lindex $found 1]
+}
+
+# Tag of the extraction after each round of the repair
+proc round_tag {round} {
+  return [expr {$round == 1 ? "after" : "after$round"}]
 }
 
 # Master, place and connections of every instance, to find what the ECO
@@ -125,6 +135,14 @@ if {[info exists ::env(MEASURE_DB)]} {
     > $out/fix_$::env(MEASURE_TAG)_$::env(MEASURE_MODE)_setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
     > $out/fix_$::env(MEASURE_TAG)_$::env(MEASURE_MODE)_hold.rpt
+  set channel [open $out/fix_$::env(MEASURE_TAG)_$::env(MEASURE_MODE)_ports.txt w]
+  foreach port [all_outputs] {
+    set path [find_timing_paths -path_delay min -to $port]
+    if {$path ne ""} {
+      puts $channel "[get_full_name $port] [get_property $path slack]"
+    }
+  }
+  close $channel
   puts "slacks {[worst_slacks]}"
   exit
 }
@@ -132,13 +150,27 @@ if {[info exists ::env(MEASURE_DB)]} {
 # ----------------------------------------------------------------------------
 # Timing before the ECO
 # ----------------------------------------------------------------------------
+# The resizer sees the wires of its own changes only through placement
+# estimates, and these were off by up to 0.17 ns of hold at a port. A level
+# that sets fix_rounds above one repairs again on the extraction of the last
+# round while a slack is missed. Round 1 starts from the routed database,
+# and each later round from the last round's result.
+set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+set before_tag [expr {$round == 1 ? "before" : [round_tag [expr {$round - 1}]]}]
+set after_tag  [round_tag $round]
+set input      [expr {$round == 1 ? "route" : "fix"}]
+
 set start [clock seconds]
 set before {}
 foreach mode {func shift} {
-  dict set before $mode [measure $out/route.odb before $mode]
+  if {$round == 1} {
+    dict set before $mode [measure $out/route.odb before $mode]
+  } else {
+    dict set before $mode [logged_slacks $before_tag $mode]
+  }
 }
 
-read_db $out/route.odb
+read_db $out/$input.odb
 set_routing_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -146,7 +178,7 @@ set block [ord::get_db_block]
 # Extraction rewrites the wires that it reads, which the detailed router
 # then refuses (DRT-1010), so the repair takes the parasitics that the
 # measuring session extracted.
-time_mode before func
+time_mode $before_tag func
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -164,7 +196,86 @@ if {$incremental} {
 }
 
 # Capacitance and slew first: detailed wires can load a driver past the
-# Liberty limit that the estimates at placement kept clear.
+# Liberty limit that the estimates at placement kept clear. The resizer
+# sees those wires only through its placement estimates, so a level that
+# sets electrical_buffer first puts that buffer beside every driver whose
+# extracted load or slew lies within electrical_margin of its limit, and
+# the buffer takes the whole routed wire.
+proc overloaded_nets {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -max_count 300 -corner slow -digits 3
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]} continue
+    if {$slack > $margin * $limit} continue
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    set net [get_full_name [get_nets -of_objects $sta_pin]]
+    if {[regexp {clk|clock} $net]} continue
+    dict set nets $net $line
+  }
+  return $nets
+}
+
+if {[info exists electrical_buffer]} {
+  set overloaded [overloaded_nets $electrical_margin]
+  # insert_buffer crashes on an unnamed buffer (makeNewInstName), and the
+  # routed wire of the net is rebuilt anyway.
+  set count 0
+  dict for {net line} $overloaded {
+    puts "buffered on its extracted load: $line"
+    set db_net [sta::sta_to_db_net [get_nets $net]]
+    if {[$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+    incr count
+    insert_buffer -net $net -buffer_cell $electrical_buffer -buffer_name load_buffer_$count -net_name load_net_$count
+  }
+  puts "drivers buffered on their extracted load: [dict size $overloaded]"
+}
+
+# The setup repair can string single-load buffers on one wire and then miss
+# on it (F1 left eleven drive-1 buffers, 1.1 ns, ahead of ev_error). Chains
+# of three or more such rebuffer cells are taken out before the repair.
+proc rebuffer_chains {} {
+  set single {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set single [$inst getName] [[$iterm getInst] getName]
+      }
+    }
+  }
+  set followers {}
+  dict for {name next} $single {
+    dict set followers $next 1
+  }
+  set chains {}
+  dict for {name next} $single {
+    if {[dict exists $followers $name]} continue
+    set members [list $name]
+    while {[dict exists $single $next]} {
+      lappend members $next
+      set next [dict get $single $next]
+    }
+    if {[llength $members] >= 3} {
+      lappend chains {*}$members
+    }
+  }
+  return $chains
+}
+
+set chained [rebuffer_chains]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+
 est::set_parasitics_src placement
 repair_design -cap_margin 10 -slew_margin 10
 
@@ -190,6 +301,35 @@ foreach from [all_clocks] {
 }
 read_mode shift
 repair_on_extraction hold
+
+# The resizer leaves a hold miss at an output port behind its port buffer
+# alone. A level that sets port_hold_buffer puts that buffer ahead of each
+# such port, as many as the last extraction's slack asks for at
+# port_hold_step each.
+if {[info exists port_hold_buffer]} {
+  set needs {}
+  foreach mode {func shift} {
+    set channel [open $out/fix_${before_tag}_${mode}_ports.txt]
+    foreach {port slack} [read $channel] {
+      if {$slack >= $hold_margin} continue
+      set count [expr {int(ceil(($hold_margin - $slack) / $port_hold_step))}]
+      if {![dict exists $needs $port] || [dict get $needs $port] < $count} {
+        dict set needs $port $count
+      }
+    }
+    close $channel
+  }
+  set added 0
+  dict for {port count} $needs {
+    puts "port $port: $count hold buffers"
+    for {set i 0} {$i < $count} {incr i} {
+      incr added
+      insert_buffer -net [get_nets $port] -buffer_cell $port_hold_buffer \
+        -buffer_name port_hold_$added -net_name port_hold_net_$added
+    }
+  }
+  puts "port hold buffers: $added"
+}
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -275,7 +415,7 @@ write_db $out/fix.odb
 # ----------------------------------------------------------------------------
 set after {}
 foreach mode {func shift} {
-  dict set after $mode [measure $out/fix.odb after $mode]
+  dict set after $mode [measure $out/fix.odb $after_tag $mode]
 }
 set violations [count_router_violations $out/fix_drc.rpt]
 
@@ -303,16 +443,25 @@ puts $channel [format "%-26s %8d" "antenna nets" $antenna_nets]
 puts $channel [format "%-26s %8d" "router violations" $violations]
 puts $channel [format "%-26s %8d" "run time s" [expr {[clock seconds] - $start}]]
 close $channel
+file copy -force $out/fix_summary.txt $out/fix_summary_round$round.txt
 puts [exec cat $out/fix_summary.txt]
 
 # A stage that leaves an antenna or router fault stops the build, and keeps
 # its database under another name for inspection. A slack miss is left in
 # the summary and goes on to GDS, where sign-off fails on it, so that a
 # level that misses timing still gets its layout checks.
-if {$worst < 0.0} {
-  utl::warn FLW 132 "the repair left a slack of [format %.3f $worst] ns (see $out/fix_summary.txt)"
-}
 if {$antenna_nets > 0 || $violations > 0} {
   file rename -force $out/fix.odb $out/fix_failed.odb
   utl::error FLW 131 "the repair left antenna or router faults (see $out/fix_summary.txt)"
+}
+if {$worst < 0.0} {
+  utl::warn FLW 132 "round $round of the repair left a slack of [format %.3f $worst] ns (see $out/fix_summary.txt)"
+  set rounds_wanted [expr {[info exists fix_rounds] ? $fix_rounds : 1}]
+  if {$round < $rounds_wanted} {
+    set ::env(FIX_ROUND) [expr {$round + 1}]
+    set log $out/fix_round$::env(FIX_ROUND).log
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit flow/lib/fix.tcl > $log 2>@1}]} {
+      utl::error FLW 134 "round $::env(FIX_ROUND) of the repair failed (see $log)"
+    }
+  }
 }

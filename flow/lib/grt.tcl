@@ -100,14 +100,14 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 if {[info exists full_reroute] && $full_reroute} {
   est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
   settle_cells
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $out/route_congestion_repair.rpt -verbose
 } else {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
   repair_timing -hold -hold_margin 0.05
   settle_cells
   detailed_placement

@@ -30,6 +30,9 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate   sg13g2_slgcp_1
 set fanout_limit 8
 
+# Setup margin of the repairs with the tree built, in ns
+set setup_repair_margin 0.05
+
 # Rows and tracks
 set row_height   3.78
 set site_width   0.48
