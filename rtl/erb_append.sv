@@ -417,6 +417,24 @@ module erb_append
   end
 
   // --------------------------------------------------------------------------
+  // Sequence and length checks
+  // --------------------------------------------------------------------------
+  // Each request is checked against its own copy and against the broadcast
+  // while the arbiter decides, so that only single bits pass the select.
+  logic [NUM_LINKS-1:0] copy_seq_error;
+  logic [NUM_LINKS-1:0] hit_seq_error;
+  logic [NUM_LINKS-1:0] copy_length_error;
+  logic                 hit_length_error;
+
+  for (genvar port = 0; port < NUM_LINKS; port++) begin : g_error_check
+    assign copy_seq_error[port]    = (req_seq_q[port] != slot_record[port].exp_seq);
+    assign hit_seq_error[port]     = (req_seq_q[port] != ctx_wr_record_q.exp_seq);
+    assign copy_length_error[port] = (slot_record[port].count_m1 >= count_limit_q);
+  end
+
+  assign hit_length_error = (ctx_wr_record_q.count_m1 >= count_limit_q);
+
+  // --------------------------------------------------------------------------
   // Granted request
   // --------------------------------------------------------------------------
   // The copies are selected first and the broadcast is applied once after the
@@ -427,8 +445,10 @@ module erb_append
   logic [5:0]         sel_copy_head_bytes;
   logic [PTR_W-1:0]   sel_copy_tail;
   logic [COUNT_W-1:0] sel_copy_count_m1;
-  logic [7:0]         sel_copy_exp_seq;
   logic               sel_copy_error;
+  logic               sel_copy_seq_error;
+  logic               sel_hit_seq_error;
+  logic               sel_copy_length_error;
   logic [CTX_W-1:0]   sel_ctx;
   logic [PTR_W-1:0]   sel_ptr;
   logic               sel_sop;
@@ -445,8 +465,10 @@ module erb_append
     sel_copy_head_bytes = '0;
     sel_copy_tail       = '0;
     sel_copy_count_m1   = '0;
-    sel_copy_exp_seq    = '0;
     sel_copy_error      = 1'b0;
+    sel_copy_seq_error    = 1'b0;
+    sel_hit_seq_error     = 1'b0;
+    sel_copy_length_error = 1'b0;
     sel_ctx             = '0;
     sel_ptr             = '0;
     sel_sop             = 1'b0;
@@ -462,8 +484,10 @@ module erb_append
       sel_copy_head_bytes |= {6{port_grant[port]}} & slot_record[port].head_bytes;
       sel_copy_tail       |= {PTR_W{port_grant[port]}} & slot_record[port].tail;
       sel_copy_count_m1   |= {COUNT_W{port_grant[port]}} & slot_record[port].count_m1;
-      sel_copy_exp_seq    |= {8{port_grant[port]}} & slot_record[port].exp_seq;
       sel_copy_error      |= port_grant[port] & slot_record[port].error;
+      sel_copy_seq_error    |= port_grant[port] & copy_seq_error[port];
+      sel_hit_seq_error     |= port_grant[port] & hit_seq_error[port];
+      sel_copy_length_error |= port_grant[port] & copy_length_error[port];
       sel_ctx             |= {CTX_W{port_grant[port]}} & slot_ctx[port];
       sel_ptr             |= {PTR_W{port_grant[port]}} & req_ptr_q[port];
       sel_sop             |= port_grant[port] & req_sop_q[port];
@@ -481,7 +505,6 @@ module erb_append
   logic [5:0]         sel_head_bytes;
   logic [PTR_W-1:0]   sel_tail;
   logic [COUNT_W-1:0] sel_count_m1;
-  logic [7:0]         sel_exp_seq;
   logic               sel_error;
 
   assign sel_open       = sel_hit ? ctx_wr_open_q              : sel_copy_open;
@@ -489,7 +512,6 @@ module erb_append
   assign sel_head_bytes = sel_hit ? ctx_wr_record_q.head_bytes : sel_copy_head_bytes;
   assign sel_tail       = sel_hit ? ctx_wr_record_q.tail       : sel_copy_tail;
   assign sel_count_m1   = sel_hit ? ctx_wr_record_q.count_m1   : sel_copy_count_m1;
-  assign sel_exp_seq    = sel_hit ? ctx_wr_record_q.exp_seq    : sel_copy_exp_seq;
   assign sel_error      = sel_hit ? ctx_wr_record_q.error      : sel_copy_error;
 
   // Decision
@@ -509,8 +531,8 @@ module erb_append
   assign opening      = sel_crc_ok & ~sel_open & sel_sop;
   assign linked       = appending | opening;
   assign closed_drop  = sel_crc_ok & ~sel_open & ~sel_sop;
-  assign seq_error    = (sel_seq != sel_exp_seq);
-  assign length_error = (sel_count_m1 >= count_limit_q);
+  assign seq_error    = sel_hit ? sel_hit_seq_error : sel_copy_seq_error;
+  assign length_error = sel_hit ? hit_length_error : sel_copy_length_error;
   assign append_error = sel_error | sel_sop | seq_error | length_error | sel_short;
   assign new_error    = appending ? append_error : sel_short;
   assign error_event  = linked & new_error & ~(appending & sel_error);

@@ -99,6 +99,7 @@ set setup_repair_margin 0.3
 set electrical_buffer sg13g2_buf_8
 set electrical_margin 0.15
 set fix_rounds        2
+set remove_rebuffer_chains 1
 set port_hold_buffer  sg13g2_buf_2
 set port_hold_step    0.05
 

@@ -237,7 +237,8 @@ if {[info exists electrical_buffer]} {
 
 # The setup repair can string single-load buffers on one wire and then miss
 # on it (F1 left eleven drive-1 buffers, 1.1 ns, ahead of ev_error). Chains
-# of three or more such rebuffer cells are taken out before the repair.
+# of three or more such rebuffer cells are taken out before the repair at a
+# level that sets remove_rebuffer_chains.
 proc rebuffer_chains {} {
   set single {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -270,10 +271,12 @@ proc rebuffer_chains {} {
   return $chains
 }
 
-set chained [rebuffer_chains]
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
+if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
+  set chained [rebuffer_chains]
+  puts "rebuffer cells in chains: [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
 }
 
 est::set_parasitics_src placement
