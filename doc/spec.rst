@@ -1038,6 +1038,14 @@ west strip has room. They are added until the SRAM offsets hold their floors plu
 corners and the banks' registers, taken as the latest bank clock pin plus the bank's recorded mean,
 lie within 0.15 ns of the top's mean register arrival at slow. At most 40 are added.
 
+The bank branch has no balance of its own. Its trunk stands at the clock port, next to ``u_bank3``,
+and its repeaters reach ``u_bank0`` at the north edge about 2.6 ns (slow) later than ``u_bank3``
+(3.92 against 1.33 ns after the tree of run C9). The pads above follow the latest bank only, so the
+other three banks' registers took the edge up to 2.5 ns before the top's, and hold repair then put
+about 4,000 buffers on their read data in the east strip. Each bank's own part of the branch,
+below its last shared repeater, therefore gets ``sg13g2_buf_4`` pads until its registers lie
+within 0.075 ns under the top's mean arrival at slow, a pad taken as 0.13 ns.
+
 Ahead of the pads the SRAMs would take the edge about 4.3 ns (slow) and 1.9 ns (fast) before their
 flops, and a read would then reach its capture flop inside that flop's hold window at the fast
 corner. The SRAM branch is therefore moved down the pad chain, as near the register roots as the

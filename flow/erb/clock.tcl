@@ -191,3 +191,76 @@ for {set step [expr {[llength $taps] - 1}]} {$step >= 0} {incr step -1} {
 }
 puts "SRAM trunk after [expr {max($step, 0)}] of [expr {[llength $taps] - 1}] pads: $final_offsets"
 puts [exec cat $out/clock_offsets.txt]
+
+# ----------------------------------------------------------------------------
+# Bank balance
+# ----------------------------------------------------------------------------
+# The bank branch reaches u_bank3, next to the clock port, about 2.6 ns
+# (slow) before u_bank0 at the north edge, and the pads above follow the
+# latest bank only. Each bank's chain below the trunk therefore gets pads of
+# its own, until its registers take the edge with the
+# top's mean arrival. A pad is taken as 0.13 ns at slow.
+proc branch_head {pin trunk} {
+  set iterm $pin
+  while 1 {
+    set driver ""
+    set sinks 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[$other isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$driver eq "" || $driver eq $trunk || $sinks > 1} {
+      return [list $iterm $driver]
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+# The pads stand beside the head of the bank's own chain, or beside the
+# shared driver when the chain has no cell of its own.
+proc pad_bank_branch {head count} {
+  lassign $head iterm driver
+  set inst [$iterm getInst]
+  set anchor [expr {[[$inst getMaster] isBlock] ? $driver : $inst}]
+  lassign [$anchor getLocation] x y
+  set load "[$inst getName]/[[$iterm getMTerm] getName]"
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::bank_pad_count]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [list $load] \
+      -buffer_name bank_pad_$index -net_name bank_pad_${index}_net
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        [$other getInst] setLocation $x $y
+        [$other getInst] setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
+set bank_pad_count 0
+set pad_delay 0.13
+foreach round {1 2 3} {
+  set mean [mean_register_arrival clk slow]
+  set target [expr {$mean - [dict get $bank_latency slow] - $bank_skew_limit / 2.0}]
+  set added 0
+  foreach bank $banks {
+    set arrival [clock_arrival [$bank getName]/clk slow max]
+    set count [expr {int(floor(($target - $arrival) / $pad_delay))}]
+    if {$count < 1} continue
+    pad_bank_branch [branch_head [$bank findITerm clk] $bank_trunk] $count
+    incr added $count
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+foreach bank $banks {
+  foreach corner {slow fast} {
+    set arrival [clock_arrival [$bank getName]/clk $corner max]
+    puts [format "%s clock %s: %.3f ns, registers %.3f ns from the top's mean" [$bank getName] $corner \
+      $arrival [expr {$arrival + [dict get $bank_latency $corner] - [mean_register_arrival clk $corner]}]]
+  }
+}
+puts "bank pads: $bank_pad_count"
