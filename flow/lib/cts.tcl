@@ -212,6 +212,7 @@ proc legalize {} {
 
 legalize
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+mend_rebuffer_chains $setup_repair_margin
 repair_timing -hold -hold_margin 0.05
 legalize
 check_placement -verbose

@@ -235,42 +235,7 @@ if {[info exists electrical_buffer]} {
   puts "drivers buffered on their extracted load: [dict size $overloaded]"
 }
 
-# The setup repair can string single-load buffers on one wire and then miss
-# on it (F1 left eleven drive-1 buffers, 1.1 ns, ahead of ev_error). Chains
-# of three or more such rebuffer cells are taken out before the repair at a
-# level that sets remove_rebuffer_chains.
-proc rebuffer_chains {} {
-  set single {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        dict set single [$inst getName] [[$iterm getInst] getName]
-      }
-    }
-  }
-  set followers {}
-  dict for {name next} $single {
-    dict set followers $next 1
-  }
-  set chains {}
-  dict for {name next} $single {
-    if {[dict exists $followers $name]} continue
-    set members [list $name]
-    while {[dict exists $single $next]} {
-      lappend members $next
-      set next [dict get $single $next]
-    }
-    if {[llength $members] >= 3} {
-      lappend chains {*}$members
-    }
-  }
-  return $chains
-}
-
+# Rebuffer chains of the earlier repairs
 if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
   set chained [rebuffer_chains]
   puts "rebuffer cells in chains: [llength $chained]"

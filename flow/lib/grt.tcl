@@ -101,6 +101,7 @@ if {[info exists full_reroute] && $full_reroute} {
   est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+  mend_rebuffer_chains $setup_repair_margin
   settle_cells
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $out/route_congestion_repair.rpt -verbose

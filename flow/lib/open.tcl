@@ -107,6 +107,61 @@ proc set_routing_adjustments {} {
 }
 
 # ----------------------------------------------------------------------------
+# Rebuffer chains
+# ----------------------------------------------------------------------------
+# The setup repair can string single-load buffers into a delay line on one
+# net and then miss on it: after the tree, seventeen such buffers stood on
+# the top's worst path within 25 um, and after routing eleven drive-1
+# buffers held 1.1 ns there. Chains of three or more rebuffer cells are
+# found here, for the levels that set remove_rebuffer_chains.
+proc rebuffer_chains {} {
+  set single {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set single [$inst getName] [[$iterm getInst] getName]
+      }
+    }
+  }
+  set followers {}
+  dict for {name next} $single {
+    dict set followers $next 1
+  }
+  set chains {}
+  dict for {name next} $single {
+    if {[dict exists $followers $name]} continue
+    set members [list $name]
+    while {[dict exists $single $next]} {
+      lappend members $next
+      set next [dict get $single $next]
+    }
+    if {[llength $members] >= 3} {
+      lappend chains {*}$members
+    }
+  }
+  return $chains
+}
+
+# After a setup repair: the chains are taken out and setup is repaired
+# again by sizing, pin swaps and cloning only.
+proc mend_rebuffer_chains {margin} {
+  if {![info exists ::remove_rebuffer_chains] || !$::remove_rebuffer_chains} {
+    return
+  }
+  set chained [rebuffer_chains]
+  puts "rebuffer cells in chains: [llength $chained]"
+  if {![llength $chained]} {
+    return
+  }
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+}
+
+# ----------------------------------------------------------------------------
 # Rows
 # ----------------------------------------------------------------------------
 # Row segments by row number, for quick lookups of where a cell may stand
