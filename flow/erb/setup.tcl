@@ -103,6 +103,11 @@ set remove_rebuffer_chains 1
 set port_hold_buffer  sg13g2_buf_2
 set port_hold_step    0.05
 
+# The banks fill their own TopMetal1 and TopMetal2, and the filler rules
+# ask for 3 um between fill shapes.
+set block_fill_layers {TopMetal1 TopMetal2}
+set block_fill_margin 3.0
+
 # Diodes at the partition edge: "inputs" beside the first gate of each input,
 # "block_loads" beside each gate that a hardened block drives
 set edge_diodes block_loads

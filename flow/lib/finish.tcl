@@ -11,6 +11,38 @@ set block [ord::get_db_block]
 # Metal fill
 # ----------------------------------------------------------------------------
 density_fill -rules $platform_dir/fill.json
+
+# A hardened block brings its own fill on the layers that its abstract
+# leaves open, and the level's fill laid over it overlapped and crowded
+# that fill (TM1Fil and TM2Fil in the top's DRC). A level that sets
+# block_fill_layers takes its own fill on those layers off each block and
+# off a margin round it.
+if {[info exists block_fill_layers]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($block_fill_margin * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set removed 0
+  foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ni $block_fill_layers} continue
+    set rect [$fill getRect]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
+        odb::dbFill_destroy $fill
+        incr removed
+        break
+      }
+    }
+  }
+  puts "fill shapes taken off the blocks: $removed"
+}
 global_connect
 
 # ----------------------------------------------------------------------------
