@@ -108,6 +108,16 @@ proc repair_on_extraction {side} {
   set hold  [sta::time_ui_sta $::hold_margin]
   if {$side eq "setup"} {
     rsz::repair_setup $setup 1.0 10000 -1 1 0 0 "" "" 0 0 0 0 0 0 0 0
+    # The repair strings new rebuffer chains too (run F3), so they are taken
+    # out again and setup is repaired by sizing, pin swaps and cloning.
+    if {[info exists ::remove_rebuffer_chains] && $::remove_rebuffer_chains} {
+      set chained [rebuffer_chains]
+      puts "rebuffer cells in new chains: [llength $chained]"
+      if {[llength $chained]} {
+        remove_buffers {*}$chained
+        rsz::repair_setup $setup 1.0 10000 -1 1 0 0 "" "" 0 0 0 1 0 0 0 0
+      }
+    }
   } else {
     rsz::repair_hold $setup $hold 0 0.2 10000 -1 0 0
   }
