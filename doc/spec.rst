@@ -1133,7 +1133,7 @@ views      views.tcl           Liberty at the slow, typical and fast corners, on
 =========  ==================  ==============================================================
 
 The top reads the bank through the abstract and the timing views of the bank's final database.
-Both levels have run every stage to GDS (runs S5 and F1). CI runs the bank up to the
+Both levels have run every stage to GDS (runs S5 and F3). CI runs the bank up to the
 ``checks`` stage, and places it for the floorplan check.
 
 12.2 Parasitics
@@ -1194,8 +1194,10 @@ therefore keep a setup margin of 0.3 ns at the top, against 0.05 ns in the bank,
 the ``fix`` stage serve the top alone. The registers that drive all four banks (drop, link and free
 ports) get an ``sg13g2_buf_8`` beside them when their extracted load or slew comes within 15% of the Liberty
 limit, and the buffer takes the whole routed wire. Chains of three or more single-load buffers that
-an earlier setup repair strung on one wire are removed before the repair, since such a chain of
-eleven drive-1 buffers held 1.1 ns of the top's worst path in run F1. An output port that the
+a setup repair strung on one wire are removed before the repair and again after it, when setup is
+repaired by sizing, pin swaps and cloning alone, since such a chain of eleven drive-1 buffers held
+1.1 ns of the top's worst path in run F1. The ``cts`` and ``grt`` stages mend their own repairs the
+same way. An output port that the
 extraction finds short of hold gets ``sg13g2_buf_2`` cells ahead of it, one for each 0.05 ns
 missing, because the resizer leaves a hold miss behind a port buffer alone. The top also runs the
 stage in two rounds while a slack is missed, the second on the extraction of the first, so that the

@@ -10,7 +10,7 @@ at the top.
 
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
-The picture shows the routed top with its filler (run F1, die 3,595.2 x 2,396.5 um) and the bank
+The picture shows the routed top with its filler (run F3, die 3,595.2 x 2,396.5 um) and the bank
 in its four places, stacked between the west and east strips above a 211.7 um band that holds the
 two context SRAMs. SRAMs are blue, flops green and other cells and filler grey. `make picture`
 draws it from the databases.
@@ -19,32 +19,32 @@ draws it from the databases.
 
 The design is **not signed off**. The bank `erb_bank` is routed to GDS, and its own sign-off run
 gives **SIGNOFF PASS** (28 checks passed, none open), before the late-kit ECO. The top is routed
-to GDS with no router, antenna or overflow fault (run F1), and its sign-off (run S6) misses setup
-by 0.606 ns on six append-engine endpoints, output hold by 0.089 ns on one scan output, slew and
-capacitance on eleven pins, and static IR drop (8.2% on one row of the band). The late-kit ECO has
-not started, and RTL freeze has not been declared. Every miss stands in `signoff/pending` with its
-reason.
+to GDS with no router, antenna or overflow fault (run F3), and its sign-off (run S9) misses setup by
+0.440 ns on 53 endpoints, all in the receive ports' header registers. Hold, port budgets,
+capacitance, slew and fanout pass at the top now. The late-kit ECO has not started, and RTL
+freeze has not been declared. Every miss stands in `signoff/pending` with its reason.
 
 The bank figures come from `signoff run signoff/erb_bank.toml` on the database that `make
-gds-erb_bank` built from a clean checkout of commit `1c46806` (run S5 of `runs/runs.rst`), which
-gave the same figures and views as run S4 at `290bd67` (recorded in `runs/signoff.csv`). The top
-figures come from `make gds-erb` on the scripts of commit `59b78e0` (runs P21 to F1) and from
-`signoff run signoff/erb.toml` on its GDS (run S6): the whole run stopped out of memory after 24
-checks, LVS ran on its own (`--only drc,lvs`; the DRC had not finished after 90 minutes and is not
-judged), and structure and crossings ran again with the configuration of this commit. The bench figures come from `signoff run signoff/erb.toml --only
-lock,design,bench,coverage,mutants` at commit `574fc10`.
+gds-erb_bank` built from a clean checkout of commit `1c46806` (run S5 of `runs/runs.rst`), run
+again with the bench of commit `5464ba7` (run S8, recorded in `runs/signoff.csv` by run S7). The
+top figures come from `make gds-erb` on the scripts of commit `a7477ab` (runs P23, C11, G9, R5 and
+F3) and from `signoff run signoff/erb.toml --record` on its GDS at that commit (run S9). Commit
+`367df4d` changes the post-route repair after those runs; on the routed database of run R5 its
+first round reached -0.200 ns (run F4), and it has not been taken to GDS. The bench figures come
+from `signoff run signoff/erb.toml --only lock,design,bench,coverage,mutants` at commit
+`5464ba7`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (sign-off, max RC); top -0.606 ns (sign-off, run S6), 6 of 13,623 endpoints | bank closed, top open |
-| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (both modes); top -0.060 ns fast, -0.089 ns slow, at `scan_out[3]` only (run S6) | bank closed, top open |
-| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S6) | closed on the top's first GDS |
-| Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S6) | closed on the top's first GDS |
-| APB inputs and outputs | 8 ns | met in the top's sign-off (run S6) | closed on the top's first GDS |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (sign-off, max RC); top -0.440 ns (sign-off, run S9), 53 of 13,623 endpoints | bank closed, top open |
+| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (both modes); top met in both modes at both corners (run S9) | closed before the ECO |
+| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S9) | closed |
+| Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S9) | closed |
+| APB inputs and outputs | 8 ns | met in the top's sign-off (run S9) | closed |
 | Partition starting utilization | 56% | bank 56.1% (cells and SRAMs over the core) | closed |
 | Top channels between partitions | at most 30 um | 18.9 um | closed |
-| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500, strips at 37.0% and 37.0% at the floorplan, 43.7% and 52.1% in the final database (run F1) | 3:2 closed; strips open |
-| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV); top 8.23% (98.8 mV) on VDD, on the top row of the band only (run S6) | bank closed, top open |
+| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500, strips at 37.0% and 37.0% at the floorplan, 36.2% and 66.2% in the final database (run F3) | 3:2 closed; strips open |
+| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV); top 0.08% (1.0 mV) on VDD and VSS (run S9) | closed |
 | Append latency | at most 7 cycles | 7 (bench `workload`) | closed on RTL |
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | closed on RTL |
 | Egress | 1 beat a cycle | 1.000 (bench `workload`) | closed on RTL |
@@ -70,14 +70,14 @@ following table (logic cells, with buffers and tie cells counted apart).
 | Level | Synthesis | Placement (logic + buffers + ties) |
 |---|---|---|
 | erb_bank (each) | 7,501 + 554 buffers | 7,501 + 2,207 + 434 = 10,142 |
-| erb | 31,596 + 9,769 buffers | 31,596 + 7,701 + 617 = 39,914 (run P10); 31,722 + 5,854 + 617 = 38,193 in run P21 |
+| erb | 31,596 + 9,769 buffers | 31,596 + 7,701 + 617 = 39,914 (run P10); 32,784 + 5,925 + 617 = 39,326 in run P23, without drive-1 cells |
 | All (top and four banks) | | 80,482 |
 
 `CELLS_PER_BANK` is 96, the lowest setting accepted, because it comes nearest 74,000 placed cells
 (89,689 at 128). The routed bank counts 12,152 placed cells in sign-off, with its clock tree, hold
-buffers and antenna diodes. The routed top (run F1) holds 41,578 cells without filler and diodes,
-1,577 of them delay cells from hold repair, and 981 antenna diodes, so the two levels hold about
-90,200 cells. The top is 40,000 cells against 14,000 planned, and it holds the rest of the excess.
+buffers and antenna diodes. The routed top (run F3) holds 43,338 cells without filler and diodes,
+1,921 of them hold buffers and none of the late kit's banned cells, and 1,091 antenna diodes, so the
+two levels hold about 93,000 cells. The top is 40,000 cells against 14,000 planned, and it holds the rest of the excess.
 
 ## Building
 
@@ -102,27 +102,30 @@ The project's own checks stand beside the sign-off command for what it does not 
 through every chain in Icarus (`scripts/scan_shift.py`), flat timing of the top with the banks'
 netlists and SPEF in OpenSTA (`scripts/flat_timing.tcl`), the four-state check after reset
 (`scripts/four_state.sh`) and the floorplan and scan targets (`scripts/check_floorplan.tcl`). Each
-is seen to fail on a case in `tests/cases/`. On the final databases (runs S5 and F1) the scan
+is seen to fail on a case in `tests/cases/`. On the final databases of runs S5 and F3 the scan
 shift passed through all twelve chains of the top (6,278 cycles at 40 ns) and both chains of the
-bank, and the four-state check passed. Flat timing read -0.286 ns setup (func, slow) and -0.284 ns
-hold (shift, slow), and the floorplan check fails the top's strips (43.7% and 52.1% against the
-banks' 56.1%).
+bank, and the four-state check passed. Flat timing read -0.159 ns setup (func, slow) and -0.020 ns
+hold (fast, both modes), and the floorplan check fails the top's strips (36.2% and 66.2% against the
+banks' 56.1%). These ran as the commands of `make project-checks`, one by one, beside the sign-off
+run. The hand-off views of both levels (GDS, LEF, Liberty at three corners, one corner a session,
+netlist, SPEF and SDC of both modes) were written by the commands of `make views` from the same
+final databases.
 
 ## Open
 
-- Top setup: -0.606 ns at slow on six endpoints (run S6), from the append engine's round-robin
-  register through its context computation to `u_append.ctx_wr_record_q` and `ev_error`. The
-  routed wires cost about 1.8 ns against the flow's placement estimates on these paths.
-- Top hold at `scan_out[3]` (-0.089 ns), slew on two pins and capacitance on nine (the drop-port
-  registers that drive all four banks).
-- Top IR drop: 8.2% on the top row of the band, whose rail is fed from its ends only.
+- Top setup: -0.440 ns at slow on 53 endpoints (run S9), from one receive port's header state
+  through the shared allocation to another port's header registers (`g_rx[0].u_rx.head_known` to
+  `g_rx[1].u_rx.head_data`). The post-route repair of commit `367df4d` reached -0.200 ns on the
+  same routed database in its first round (run F4), and is not yet built to GDS or signed off.
 - Top outline: the band needs fourteen rows for the wires and flops at the SRAM pins, so the die is
   8.62 mm2, 6.3% over the 8.11 mm2 of the tight outline, and the strips start at 37%, 19 points under
-  the banks, which the floorplan check fails.
-- The top holds 1,577 delay cells from hold repair, which the late kit bans.
-- RTL freeze is not declared, since the top's setup miss lies in one cycle of the append engine
-  and may still call for an RTL change there. The RTL has not changed since commit `d5f38f4`.
-- The late-kit derivation and the ECO of both levels, and the hand-off views of the top.
+  the banks, which the floorplan check fails. The east strip ends at 66.2% with the bank clock pads
+  and the hold buffers of the read data.
+- RTL freeze is not declared. The append engine's checks were moved ahead of the grant in commit
+  `5464ba7`, and the remaining setup miss lies on the receive ports' allocation path.
+- `make signoff` has not yet run from a clean checkout with these scripts; the top was built in a
+  second checkout of the same commit.
+- The late-kit derivation and the ECO of both levels.
 
 ## Documents
 
