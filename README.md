@@ -21,7 +21,7 @@ The design is **not signed off**. The bank `erb_bank` is routed to GDS, and its 
 gives **SIGNOFF PASS** (28 checks passed, none open), before the late-kit ECO. The top is routed
 to GDS with no router, antenna or overflow fault (run F3), and its sign-off (run S9) misses setup by
 0.440 ns on 53 endpoints, all in the receive ports' header registers. Hold, port budgets,
-capacitance, slew and fanout pass at the top now. The late-kit ECO has not started, and RTL
+capacitance, slew, fanout, static IR drop, DRC, LVS and the levels check pass at the top now. The late-kit ECO has not started, and RTL
 freeze has not been declared. Every miss stands in `signoff/pending` with its reason.
 
 The bank figures come from `signoff run signoff/erb_bank.toml` on the database that `make
@@ -48,7 +48,7 @@ from `signoff run signoff/erb.toml --only lock,design,bench,coverage,mutants` at
 | Append latency | at most 7 cycles | 7 (bench `workload`) | closed on RTL |
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | closed on RTL |
 | Egress | 1 beat a cycle | 1.000 (bench `workload`) | closed on RTL |
-| No banned cell after the ECO | none | ECO not started | open |
+| No banned cell after the ECO | none | ECO not started; the top holds none already (run F3), the bank 231 delay cells and its drive-1 cells | open |
 | Coverage | 90% lines and branches | 99.0% and 99.2% at the top | closed |
 | Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80%; bank 86.7%, 80% | closed |
 
