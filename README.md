@@ -30,7 +30,7 @@ again with the bench of commit `5464ba7` (run S8, recorded in `runs/signoff.csv`
 top figures come from `make gds-erb` on the scripts of commit `a7477ab` (runs P23, C11, G9, R5 and
 F3) and from `signoff run signoff/erb.toml --record` on its GDS at that commit (run S9). Commit
 `367df4d` changes the post-route repair after those runs; on the routed database of run R5 its
-first round reached -0.200 ns (run F4), and it has not been taken to GDS. The bench figures come
+two rounds reached -0.047 ns on the flow's extraction (run F5), and it has not been taken to GDS. The bench figures come
 from `signoff run signoff/erb.toml --only lock,design,bench,coverage,mutants` at commit
 `5464ba7`.
 
@@ -115,8 +115,8 @@ final databases.
 
 - Top setup: -0.440 ns at slow on 53 endpoints (run S9), from one receive port's header state
   through the shared allocation to another port's header registers (`g_rx[0].u_rx.head_known` to
-  `g_rx[1].u_rx.head_data`). The post-route repair of commit `367df4d` reached -0.200 ns on the
-  same routed database in its first round (run F4), and is not yet built to GDS or signed off.
+  `g_rx[1].u_rx.head_data`). The post-route repair of commit `367df4d` reached -0.047 ns on the
+  same routed database (run F5, the flow's extraction), and is not yet built to GDS or signed off.
 - Top outline: the band needs fourteen rows for the wires and flops at the SRAM pins, so the die is
   8.62 mm2, 6.3% over the 8.11 mm2 of the tight outline, and the strips start at 37%, 19 points under
   the banks, which the floorplan check fails. The east strip ends at 66.2% with the bank clock pads
