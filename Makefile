@@ -221,6 +221,7 @@ views: $(BUILD)/erb_bank/final.gds $(BUILD)/erb/final.gds $(bank_views) $(top_vi
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  for corner in slow fast; do cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
 	  for mode in func shift; do cp $(BUILD)/$$level/final_$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
 	ls -l $(HANDOFF)/*

@@ -43,12 +43,9 @@ if {$corner ni {slow fast} || $mode ni {func shift}} {
   exit 1
 }
 
-# A level extracted with one set of rules has a single SPEF for both corners.
+# The final stage of each level writes one SPEF for each corner.
 foreach level {erb erb_bank} {
   set spef($level) $build/$level/final_$corner.spef
-  if {![file isfile $spef($level)] && [file isfile $build/$level/final.spef]} {
-    set spef($level) $build/$level/final.spef
-  }
 }
 set top_spef  [setting TOP_SPEF $spef(erb)]
 set bank_spef [setting BANK_SPEF $spef(erb_bank)]

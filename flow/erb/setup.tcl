@@ -98,10 +98,16 @@ set full_reroute      1
 set setup_repair_margin 0.3
 set electrical_buffer sg13g2_buf_8
 set electrical_margin 0.15
-set fix_rounds        2
+set fix_rounds        3
 set remove_rebuffer_chains 1
 set port_hold_buffer  sg13g2_buf_2
 set port_hold_step    0.05
+
+# Timed flat, the port budgets count from the register nearest the mean
+# arrival of all registers, the banks' included, which lies about 0.05 ns
+# earlier than the top's own. Input ports therefore keep a wider hold
+# margin, so that they hold in both views.
+set port_input_hold_margin 0.12
 
 # The banks fill their own TopMetal1 and TopMetal2, and the filler rules
 # ask for 3 um between fill shapes.

@@ -58,17 +58,18 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/final_pg.v
 # ----------------------------------------------------------------------------
 # Parasitics and timing
 # ----------------------------------------------------------------------------
-# The kit gives one set of extraction rules, so both corners carry the same
-# wire parasitics and differ in their cell views.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Each corner gets the scaled extraction of the post-route repair, and the
+# nominal extraction stays for the abstract's timing views.
+extract_corners final
 write_spef $out/final.spef
 
 # Functional mode only: the shift SDC would add to this one in the same
 # session, and sign-off times both modes. The SPEF is read first, as
 # sign-off does, since the port budgets count from the registers' arrival.
 set ::clock_tree_built 1
-read_spef $out/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final_$corner.spef
+}
 read_mode func
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $out/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $out/final_hold.rpt

@@ -9,29 +9,6 @@ set hold_margin  0.05
 # ----------------------------------------------------------------------------
 # Shared steps
 # ----------------------------------------------------------------------------
-# The kit's extraction rules are nominal only. Its max and min rule sets for
-# OpenRCX differ from its nominal set by about 17% in resistance, 15% in
-# ground capacitance and 10% in coupling capacitance, so one nominal
-# extraction is scaled by those factors for the slow and the fast corner.
-# adjust_rc scales the extracted values, not the last scaled ones, and its
-# resistance factor would also hold for a later extraction, so it is set
-# back to one at the end.
-set rc_factors {
-  slow {1.17 1.10 1.15}
-  fast {0.83 0.90 0.85}
-}
-
-proc extract_corners {tag} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  dict for {corner factors} $::rc_factors {
-    lassign $factors res cc gndc
-    adjust_rc -res_factor $res -cc_factor $cc -gndc_factor $gndc
-    write_spef $::out/${tag}_$corner.spef
-  }
-  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
-}
-
 # The parasitics go in ahead of the SDC, as sign-off reads them, because the
 # port budgets take their reference register from the clock arrivals.
 proc time_mode {tag mode} {
@@ -148,6 +125,12 @@ if {[info exists ::env(MEASURE_DB)]} {
   set channel [open $out/fix_$::env(MEASURE_TAG)_$::env(MEASURE_MODE)_ports.txt w]
   foreach port [all_outputs] {
     set path [find_timing_paths -path_delay min -to $port]
+    if {$path ne ""} {
+      puts $channel "[get_full_name $port] [get_property $path slack]"
+    }
+  }
+  foreach port [all_inputs -no_clocks] {
+    set path [find_timing_paths -path_delay min -from $port]
     if {$path ne ""} {
       puts $channel "[get_full_name $port] [get_property $path slack]"
     }
@@ -281,16 +264,20 @@ read_mode shift
 repair_on_extraction hold
 
 # The resizer leaves a hold miss at an output port behind its port buffer
-# alone. A level that sets port_hold_buffer puts that buffer ahead of each
-# such port, as many as the last extraction's slack asks for at
-# port_hold_step each.
+# alone. A level that sets port_hold_buffer puts that buffer at each such
+# port, as many as the last extraction's slack asks for at port_hold_step
+# each. Input ports get the same to port_input_hold_margin where a level
+# sets one.
 if {[info exists port_hold_buffer]} {
   set needs {}
   foreach mode {func shift} {
     set channel [open $out/fix_${before_tag}_${mode}_ports.txt]
     foreach {port slack} [read $channel] {
-      if {$slack >= $hold_margin} continue
-      set count [expr {int(ceil(($hold_margin - $slack) / $port_hold_step))}]
+      set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+      if {$input && ![info exists port_input_hold_margin]} continue
+      set margin [expr {$input ? $port_input_hold_margin : $hold_margin}]
+      if {$slack >= $margin} continue
+      set count [expr {int(ceil(($margin - $slack) / $port_hold_step))}]
       if {![dict exists $needs $port] || [dict get $needs $port] < $count} {
         dict set needs $port $count
       }

@@ -83,6 +83,29 @@ proc set_routing_rc {} {
   set_routing_layers -signal $::min_routing_layer-[global_route_top]
 }
 
+# The kit's extraction rules are nominal only. Its max and min rule sets for
+# OpenRCX differ from its nominal set by about 17% in resistance, 15% in
+# ground capacitance and 10% in coupling capacitance, so one nominal
+# extraction is scaled by those factors for the slow and the fast corner.
+# adjust_rc scales the extracted values, not the last scaled ones, and its
+# resistance factor would also hold for a later extraction, so it is set
+# back to one at the end.
+set rc_factors {
+  slow {1.17 1.10 1.15}
+  fast {0.83 0.90 0.85}
+}
+
+proc extract_corners {tag} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  dict for {corner factors} $::rc_factors {
+    lassign $factors res cc gndc
+    adjust_rc -res_factor $res -cc_factor $cc -gndc_factor $gndc
+    write_spef $::out/${tag}_$corner.spef
+  }
+  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+}
+
 # The global router closes its top layer over a block whose layer below is
 # obstructed, even where the block leaves the top layer free. A level that
 # routes across its blocks names one layer more for the global router, which
