@@ -141,8 +141,9 @@ Liberty     timing view at the slow, typical and fast corners
 
 Netlist     final Verilog netlist
 
-SPEF        extracted parasitics with the kit's nominal rules (sign-off scales capacitance by
-            1.12 at slow and 0.88 at fast), with the late kit's rules after the ECO
+SPEF        extracted parasitics with the kit's nominal rules, and for each corner the same
+            extraction scaled to the kit's maximum (slow) or minimum (fast) rule set, with the
+            late kit's rules after the ECO
 
 SDC         constraints of the func and shift modes, written with the port delays resolved
 ==========  ====================================================================================

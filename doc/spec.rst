@@ -1149,8 +1149,11 @@ the bank's link read path, where sign-off measured -0.554 ns (run R1).
 The ``fix`` stage extracts the routed wires with the kit's nominal rules and scales the result for
 each corner somewhat beyond sign-off, because the kit's maximum and minimum rule sets differ from
 the nominal one by about 17% in resistance, 15% in ground and 10% in coupling capacitance. The
-factors are given in the following table. The final SPEF is the nominal extraction, which sign-off
-scales itself.
+factors are given in the following table. The ``final`` stage writes the same scaled extraction
+for each corner (``final_slow.spef``, ``final_fast.spef``), which flat timing reads, and the nominal
+extraction (``final.spef``), from which the timing views of the abstract are written. Those views
+therefore carry nominal wire parasitics at every corner, and only flat timing sees the bank's own
+wires at the RC spread of each corner.
 
 ======  ==========================  ==========  ====================  ======================
 Corner  Estimates, capacitance      Resistance  Ground capacitance    Coupling capacitance
@@ -1199,9 +1202,13 @@ repaired by sizing, pin swaps and cloning alone, since such a chain of eleven dr
 1.1 ns of the top's worst path in run F1. The ``cts`` and ``grt`` stages mend their own repairs the
 same way. An output port that the
 extraction finds short of hold gets ``sg13g2_buf_2`` cells ahead of it, one for each 0.05 ns
-missing, because the resizer leaves a hold miss behind a port buffer alone. The top also runs the
-stage in two rounds while a slack is missed, the second on the extraction of the first, so that the
-wires of the first round's new cells are measured rather than estimated.
+missing, because the resizer leaves a hold miss behind a port buffer alone. The top's input ports
+get the same cells up to a hold margin of 0.12 ns. Timed flat, the port budgets count from the
+register nearest the mean clock arrival of all registers, the banks' included, and that register is
+clocked about 0.05 ns earlier than the one that the top alone picks, so the fabric inputs read 0.05
+ns less hold there (flat timing on the parasitics of run S9). The top also runs the stage in up to
+three rounds while a slack is missed, each on the extraction of the last, so that the wires of the
+last round's new cells are measured rather than estimated.
 
 The top sets ``full_reroute``. Its global router stops in the incremental reroute that the resizer
 drives (GRT-0228 and GRT-0229, an edge usage of 65535) and in the one that the repair starts on the

@@ -6,6 +6,11 @@ source flow/lib/open.tcl
 set setup_margin 0.30
 set hold_margin  0.05
 
+# Rebuffer chains whose cells stand this far apart on average (um) repeat a
+# long wire and are kept. With every chain removed, an o21ai_1, which has no
+# larger size, drove 350 um of wire alone on the top's worst path (run F6).
+set repeater_spacing 50.0
+
 # ----------------------------------------------------------------------------
 # Shared steps
 # ----------------------------------------------------------------------------
@@ -88,7 +93,7 @@ proc repair_on_extraction {side} {
     # The repair strings new rebuffer chains too (run F3), so they are taken
     # out again and setup is repaired by sizing, pin swaps and cloning.
     if {[info exists ::remove_rebuffer_chains] && $::remove_rebuffer_chains} {
-      set chained [rebuffer_chains]
+      set chained [rebuffer_chains $::repeater_spacing]
       puts "rebuffer cells in new chains: [llength $chained]"
       if {[llength $chained]} {
         remove_buffers {*}$chained
@@ -230,7 +235,7 @@ if {[info exists electrical_buffer]} {
 
 # Rebuffer chains of the earlier repairs
 if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
-  set chained [rebuffer_chains]
+  set chained [rebuffer_chains $repeater_spacing]
   puts "rebuffer cells in chains: [llength $chained]"
   if {[llength $chained]} {
     remove_buffers {*}$chained

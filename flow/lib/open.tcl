@@ -136,10 +136,14 @@ proc set_routing_adjustments {} {
 # net and then miss on it: after the tree, seventeen such buffers stood on
 # the top's worst path within 25 um, and after routing eleven drive-1
 # buffers held 1.1 ns there. Chains of three or more rebuffer cells are
-# found here, for the levels that set remove_rebuffer_chains.
-proc rebuffer_chains {} {
+# found here, for the levels that set remove_rebuffer_chains. With a
+# spacing in um, a chain whose buffers stand at least that far apart on
+# average is left out, since it repeats a long wire.
+proc rebuffer_chains {{spacing 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set single {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
@@ -162,9 +166,17 @@ proc rebuffer_chains {} {
       lappend members $next
       set next [dict get $single $next]
     }
-    if {[llength $members] >= 3} {
-      lappend chains {*}$members
+    if {[llength $members] < 3} continue
+    if {$spacing > 0} {
+      set length 0.0
+      foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
+        lassign [[$block findInst $from] getLocation] x1 y1
+        lassign [[$block findInst $to] getLocation] x2 y2
+        set length [expr {$length + (abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+      }
+      if {$length / ([llength $members] - 1) >= $spacing} continue
     }
+    lappend chains {*}$members
   }
   return $chains
 }
