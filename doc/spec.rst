@@ -1199,8 +1199,10 @@ ports) get an ``sg13g2_buf_8`` beside them when their extracted load or slew com
 limit, and the buffer takes the whole routed wire. Chains of three or more single-load buffers that
 a setup repair strung on one wire are removed before the repair and again after it, when setup is
 repaired by sizing, pin swaps and cloning alone, since such a chain of eleven drive-1 buffers held
-1.1 ns of the top's worst path in run F1. The ``cts`` and ``grt`` stages mend their own repairs the
-same way. An output port that the
+1.1 ns of the top's worst path in run F1. In the ``fix`` stage a chain whose cells stand 50 um or
+more apart on average is kept, because it repeats a long wire: with every chain removed, an
+``sg13g2_o21ai_1``, which has no larger size, drove 350 um of wire alone on the worst path of run
+F6. The ``cts`` and ``grt`` stages mend their own repairs the same way, without that exception. An output port that the
 extraction finds short of hold gets ``sg13g2_buf_2`` cells ahead of it, one for each 0.05 ns
 missing, because the resizer leaves a hold miss behind a port buffer alone. The top's input ports
 get the same cells up to a hold margin of 0.12 ns. Timed flat, the port budgets count from the
