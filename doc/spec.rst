@@ -1210,7 +1210,8 @@ register nearest the mean clock arrival of all registers, the banks' included, a
 clocked about 0.05 ns earlier than the one that the top alone picks, so the fabric inputs read 0.05
 ns less hold there (flat timing on the parasitics of run S9). The top also runs the stage in up to
 three rounds while a slack is missed, each on the extraction of the last, so that the wires of the
-last round's new cells are measured rather than estimated.
+last round's new cells are measured rather than estimated. A round that lowers the worst slack or
+leaves a router or antenna fault is dropped, and the round before it stands.
 
 The top sets ``full_reroute``. Its global router stops in the incremental reroute that the resizer
 drives (GRT-0228 and GRT-0229, an edge usage of 65535) and in the one that the repair starts on the

@@ -416,6 +416,27 @@ close $channel
 file copy -force $out/fix_summary.txt $out/fix_summary_round$round.txt
 puts [exec cat $out/fix_summary.txt]
 
+# A later round that lowers the worst slack or leaves a router or antenna
+# fault is dropped, and the round before it stands: round 2 of run F6 went
+# from -0.516 to -0.550 ns.
+set worst_before 1e9
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      set worst_before [expr {min($worst_before, [dict get $before $mode $corner $check])}]
+    }
+  }
+}
+if {$round > 1 && ($worst < $worst_before || $antenna_nets > 0 || $violations > 0)} {
+  set last [expr {$round - 1}]
+  file rename -force $out/fix.odb $out/fix_dropped_round$round.odb
+  file copy -force $out/fix_round$last.odb $out/fix.odb
+  file copy -force $out/fix_summary_round$last.txt $out/fix_summary.txt
+  utl::warn FLW 135 "round $round left [format %.3f $worst] ns against [format %.3f $worst_before] ns before it, with $violations router and $antenna_nets antenna faults; round $last stands"
+  exit
+}
+file copy -force $out/fix.odb $out/fix_round$round.odb
+
 # A stage that leaves an antenna or router fault stops the build, and keeps
 # its database under another name for inspection. A slack miss is left in
 # the summary and goes on to GDS, where sign-off fails on it, so that a
