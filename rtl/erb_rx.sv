@@ -338,13 +338,19 @@ module erb_rx
   logic         head_cur;
   logic [8:0]   head_ptr;
   logic [1:0]   head_index;
-  logic [127:0] head_data;
   logic         spare_held;
   logic         spare_known;
   logic         spare_cur;
   logic [8:0]   spare_ptr;
   logic [1:0]   spare_index;
-  logic [127:0] spare_data;
+
+  // Row data stays in the slot that it was written to, and head_slot names
+  // the head's slot. The slot written depends on the held flags alone, so
+  // the crossbar's grant reaches one register here and not the 128-bit
+  // data enables.
+  logic [1:0][127:0] slot_data;
+  logic              head_slot;
+  logic              write_slot;
 
   logic         accept;
   logic         head_held_now;
@@ -354,14 +360,13 @@ module erb_rx
   logic         spare_known_now;
   logic [8:0]   spare_ptr_now;
   logic         head_keep;
-  logic         head_from_spare;
   logic         spare_keep;
   logic         spare_from_input;
 
   assign row_valid = head_held & head_known;
   assign row_bank  = head_ptr[8:7];
   assign row_addr  = {head_ptr[6:0], head_index};
-  assign row_data  = head_data;
+  assign row_data  = slot_data[head_slot];
   assign accept    = row_valid & row_ready;
 
   assign head_held_now   = head_held & ~(cell_stop & ~head_known);
@@ -372,10 +377,13 @@ module erb_rx
   assign spare_ptr_now   = spare_known ? spare_ptr : alloc_ptr;
 
   assign head_keep        = head_held_now & ~accept;
-  assign head_from_spare  = ~head_keep & spare_held_now;
   assign spare_keep       = head_keep & spare_held_now;
   assign spare_from_input = row_in_valid & (head_keep ^ spare_held_now);
   assign stale_rows       = (head_held & ~head_cur) | (spare_held & ~spare_cur);
+
+  // A row arrives with no header, so no held row is dropped in its cycle.
+  // With both rows held, the head leaves in that cycle and its slot is free.
+  assign write_slot = head_slot ^ (head_held & ~spare_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,6 +392,7 @@ module erb_rx
       head_cur    <= 1'b0;
       head_ptr    <= '0;
       head_index  <= '0;
+      head_slot   <= 1'b0;
       spare_held  <= 1'b0;
       spare_known <= 1'b0;
       spare_cur   <= 1'b0;
@@ -402,11 +411,13 @@ module erb_rx
         head_cur   <= spare_cur & ~cell_end;
         head_ptr   <= spare_ptr_now;
         head_index <= spare_index;
+        head_slot  <= ~head_slot;
       end else if (row_in_valid) begin
         head_known <= row_in_known;
         head_cur   <= 1'b1;
         head_ptr   <= row_in_ptr;
         head_index <= row_in_index;
+        head_slot  <= write_slot;
       end
 
       if (spare_keep) begin
@@ -423,13 +434,8 @@ module erb_rx
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_spare) begin
-      head_data <= spare_data;
-    end else if (~head_keep & row_in_valid) begin
-      head_data <= row_in_data;
-    end
-    if (spare_from_input) begin
-      spare_data <= row_in_data;
+    if (row_in_valid) begin
+      slot_data[write_slot] <= row_in_data;
     end
   end
 
