@@ -58,6 +58,18 @@ proc logged_slacks {tag mode} {
   return [lindex $found 1]
 }
 
+# Pins over their capacitance or slew limit at slow in a measuring session
+proc logged_electrical {tag mode} {
+  set log $::out/fix_${tag}_$mode.log
+  set channel [open $log]
+  set found [regexp -inline {electrical ([0-9]+)} [read $channel]]
+  close $channel
+  if {![llength $found]} {
+    utl::error FLW 136 "no electrical count in $log"
+  }
+  return [lindex $found 1]
+}
+
 # Tag of the extraction after each round of the repair
 proc round_tag {round} {
   return [expr {$round == 1 ? "after" : "after$round"}]
@@ -141,6 +153,10 @@ if {[info exists ::env(MEASURE_DB)]} {
     }
   }
   close $channel
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators -corner slow -digits 3
+  set text [sta::redirect_string_end]
+  puts "electrical [regexp -all {VIOLATED} $text]"
   puts "slacks {[worst_slacks]}"
   exit
 }
@@ -245,7 +261,12 @@ if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
 est::set_parasitics_src placement
 repair_design -cap_margin 10 -slew_margin 10
 
-repair_on_extraction setup
+# A later round repairs setup only where the last extraction missed it,
+# because each setup repair reroutes hundreds of nets on estimates (round 2
+# of run F7 fell from -0.045 to -0.914 ns).
+if {$round == 1 || [dict get $before func slow setup] < 0.0} {
+  repair_on_extraction setup
+}
 repair_on_extraction hold
 
 # Shift mode adds the removal checks of the reset synchronizers from the
@@ -388,6 +409,10 @@ foreach mode {func shift} {
   dict set after $mode [measure $out/fix.odb $after_tag $mode]
 }
 set violations [count_router_violations $out/fix_drc.rpt]
+set over 0
+foreach mode {func shift} {
+  set over [expr {max($over, [logged_electrical $after_tag $mode])}]
+}
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -411,6 +436,7 @@ puts $channel [format "%-26s %8d" "nets routed again" $rewired]
 puts $channel [format "%-26s %8d" "antenna rounds" $rounds]
 puts $channel [format "%-26s %8d" "antenna nets" $antenna_nets]
 puts $channel [format "%-26s %8d" "router violations" $violations]
+puts $channel [format "%-26s %8d" "pins over cap or slew" $over]
 puts $channel [format "%-26s %8d" "run time s" [expr {[clock seconds] - $start}]]
 close $channel
 file copy -force $out/fix_summary.txt $out/fix_summary_round$round.txt
@@ -445,8 +471,8 @@ if {$antenna_nets > 0 || $violations > 0} {
   file rename -force $out/fix.odb $out/fix_failed.odb
   utl::error FLW 131 "the repair left antenna or router faults (see $out/fix_summary.txt)"
 }
-if {$worst < 0.0} {
-  utl::warn FLW 132 "round $round of the repair left a slack of [format %.3f $worst] ns (see $out/fix_summary.txt)"
+if {$worst < 0.0 || $over > 0} {
+  utl::warn FLW 132 "round $round of the repair left a slack of [format %.3f $worst] ns and $over pins over their capacitance or slew limit (see $out/fix_summary.txt)"
   set rounds_wanted [expr {[info exists fix_rounds] ? $fix_rounds : 1}]
   if {$round < $rounds_wanted} {
     set ::env(FIX_ROUND) [expr {$round + 1}]

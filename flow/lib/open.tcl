@@ -89,10 +89,12 @@ proc set_routing_rc {} {
 # extraction is scaled by those factors for the slow and the fast corner.
 # adjust_rc scales the extracted values, not the last scaled ones, and its
 # resistance factor would also hold for a later extraction, so it is set
-# back to one at the end.
-set rc_factors {
-  slow {1.17 1.10 1.15}
-  fast {0.83 0.90 0.85}
+# back to one at the end. A level may set its own factors.
+if {![info exists rc_factors]} {
+  set rc_factors {
+    slow {1.17 1.10 1.15}
+    fast {0.83 0.90 0.85}
+  }
 }
 
 proc extract_corners {tag} {
