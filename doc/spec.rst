@@ -468,7 +468,16 @@ Ring pointers       erb_cq          read and write pointers and counts of four  
                                     rings
 
 Egress FIFO         erb_egress      8 beats with sideband                           empty
+
+Row queue           erb_rx          two 128-bit rows that wait for the crossbar,    held flags only
+                                    in fixed slots with a head-slot register
 ==================  ==============  ==============================================  ==================
+
+A waiting row stays in the slot that it was written to. The slot written follows the held flags
+alone, and the head-slot register selects the row offered to the crossbar, so the crossbar's grant
+reaches one register of the port and none of the 256 data enables. With the rows moved from a spare
+entry to the head entry instead, that grant path ended the top's worst setup paths in every routed
+run up to F7.
 
 5.5 Field Widths
 ----------------
@@ -1160,7 +1169,15 @@ Corner  Estimates, capacitance      Resistance  Ground capacitance    Coupling c
 ======  ==========================  ==========  ====================  ======================
 slow    1.12                        1.17        1.15                  1.10
 fast    0.88                        0.83        0.85                  0.90
+fast,   0.88                        1.00        0.88                  0.88
+top
 ======  ==========================  ==========  ====================  ======================
+
+The top's fast corner keeps the extracted resistance and scales the capacitance by 0.88, as
+sign-off does. Its clock trunk to the west tree runs on long wires, whose delay the resistance
+factor of 0.83 put 0.1 ns early, so the repair saw +0.020 ns of hold on nine paths from the banks to
+the allocator that sign-off measured at -0.059 ns (run S12). The bank keeps the rule sets' factors,
+with which it signed off.
 
 12.3 Edge Diodes and Antennas
 -----------------------------
@@ -1210,8 +1227,10 @@ register nearest the mean clock arrival of all registers, the banks' included, a
 clocked about 0.05 ns earlier than the one that the top alone picks, so the fabric inputs read 0.05
 ns less hold there (flat timing on the parasitics of run S9). The top also runs the stage in up to
 three rounds while a slack is missed, each on the extraction of the last, so that the wires of the
-last round's new cells are measured rather than estimated. A round that lowers the worst slack or
-leaves a router or antenna fault is dropped, and the round before it stands.
+last round's new cells are measured rather than estimated. A pin over its capacitance or slew limit
+at slow also starts another round. A later round repairs setup only where the last extraction
+missed it, and a round that lowers the worst slack or leaves a router or antenna fault is dropped,
+so that the round before it stands.
 
 The top sets ``full_reroute``. Its global router stops in the incremental reroute that the resizer
 drives (GRT-0228 and GRT-0229, an edge usage of 65535) and in the one that the repair starts on the

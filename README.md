@@ -10,47 +10,54 @@ at the top.
 
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
-The picture shows the routed top with its filler (run F3, die 3,595.2 x 2,396.5 um) and the bank
+The picture shows the routed top with its filler (run F9, die 3,595.2 x 2,396.5 um) and the bank
 in its four places, stacked between the west and east strips above a 211.7 um band that holds the
 two context SRAMs. SRAMs are blue, flops green and other cells and filler grey. `make picture`
 draws it from the databases.
 
 ## Status
 
-The design is **not signed off**. The bank `erb_bank` is routed to GDS, and its own sign-off run
-gives **SIGNOFF PASS** (28 checks passed, none open), before the late-kit ECO. The top is routed
-to GDS with no router, antenna or overflow fault (run F3), and its sign-off (run S9) misses setup by
-0.440 ns on 53 endpoints, all in the receive ports' header registers. Hold, port budgets,
-capacitance, slew, fanout, static IR drop, DRC, LVS and the levels check pass at the top now. The late-kit ECO has not started, and RTL
-freeze has not been declared. Every miss stands in `signoff/pending` with its reason.
+The design is **not signed off**. RTL freeze is declared at commit `9efcb1d`; later RTL changes need
+a reason from a report, a review or a failing test. The bank `erb_bank` gives **SIGNOFF PASS** (28
+checks, none open) in `make signoff` from a clean checkout (run S10). The top is routed to GDS
+with no router, antenna or overflow fault (run F9), and its sign-off (run S14) passed every check
+that finished, setup and hold in both modes at every corner included, but was stopped before DRC,
+LVS, gate and RTL simulation, mutants and the record check had finished, because its DRC tables
+had filled the machine's memory. The top is therefore not signed off either.
+The project's own checks pass the scan shift through every chain of both levels, the four-state
+check and flat setup, and miss flat hold at the fabric inputs by 0.047 ns at fast and the strips'
+starting utilization (44.3% and 53.0% against the banks' 56.1%). The late-kit ECO has not started.
+Every miss stands in `signoff/pending` with its figure and cause.
 
-The bank figures come from `signoff run signoff/erb_bank.toml` on the database that `make
-gds-erb_bank` built from a clean checkout of commit `1c46806` (run S5 of `runs/runs.rst`), run
-again with the bench of commit `5464ba7` (run S8, recorded in `runs/signoff.csv` by run S7). The
-top figures come from `make gds-erb` on the scripts of commit `a7477ab` (runs P23, C11, G9, R5 and
-F3) and from `signoff run signoff/erb.toml --record` on its GDS at that commit (run S9). Commit
-`367df4d` changes the post-route repair after those runs; on the routed database of run R5 its
-two rounds reached -0.047 ns on the flow's extraction (run F5), and it has not been taken to GDS. The bench figures come
-from `signoff run signoff/erb.toml --only lock,design,bench,coverage,mutants` at commit
-`5464ba7`.
+The bank figures come from `make signoff THREADS=8 SIGNOFF_JOBS=3` on a clean checkout of commit
+`78c07c6` (run S10 of `runs/runs.rst`); the bank's files are the same at every later commit. The
+top figures come from the scripts of commit `a602938` with the RTL of `9efcb1d`: `make gds-erb`
+built the top from synthesis to the routed database at `9efcb1d` (runs P25, C13, G11 and R7), the
+stages up to routing were stamped again without running at `a602938`, which changes only the `fix`
+stage and the RC factors that it and the `final` stage read, and those stages and the GDS then ran
+(run F9). Sign-off is `signoff run
+signoff/erb.toml -j 3 --record` on that GDS (run S14), and the project's checks ran as the commands
+of `make project-checks` on the same databases. `make signoff` has not yet run from a clean checkout
+of these commits. The bench, coverage and mutant figures come from `make ci` on a clean clone of commit `f476986`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (sign-off, max RC); top -0.440 ns (sign-off, run S9), 53 of 13,623 endpoints | bank closed, top open |
-| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (both modes); top met in both modes at both corners (run S9) | closed before the ECO |
-| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S9) | closed |
-| Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S9) | closed |
-| APB inputs and outputs | 8 ns | met in the top's sign-off (run S9) | closed |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (run S10); top +0.386 ns (func) and +0.137 ns (shift) at slow (run S14) | met before the ECO; top sign-off unfinished |
+| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (run S10); top +0.024 ns at fast in both modes (run S14) | met before the ECO; top sign-off unfinished |
+| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S14) | closed |
+| Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S14) | closed |
+| APB inputs and outputs | 8 ns | met in the top's sign-off (run S14) | closed |
+| Flat timing of both levels | slack >= 0 | setup +0.327 ns (func, slow); hold -0.047 ns at fast at the fabric data inputs, +0.032 ns at slow (runs S10 and F9) | hold open |
 | Partition starting utilization | 56% | bank 56.1% (cells and SRAMs over the core) | closed |
 | Top channels between partitions | at most 30 um | 18.9 um | closed |
-| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500, strips at 37.0% and 37.0% at the floorplan, 36.2% and 66.2% in the final database (run F3) | 3:2 closed; strips open |
-| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV); top 0.08% (1.0 mV) on VDD and VSS (run S9) | closed |
+| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500; strips at 37.0% and 37.0% at the floorplan, 44.3% and 53.0% in the final database (run F9) | 3:2 closed; strips open after three floorplans |
+| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV, run S10); top 0.06% on VDD and 0.10% (1.2 mV) on VSS (run S14) | closed |
 | Append latency | at most 7 cycles | 7 (bench `workload`) | closed on RTL |
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | closed on RTL |
 | Egress | 1 beat a cycle | 1.000 (bench `workload`) | closed on RTL |
-| No banned cell after the ECO | none | ECO not started; the top holds none already (run F3), the bank 231 delay cells and its drive-1 cells | open |
-| Coverage | 90% lines and branches | 99.0% and 99.2% at the top | closed |
-| Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80%; bank 86.7%, 80% | closed |
+| No banned cell after the ECO | none | ECO not started; the top holds none already (run F9), the bank 231 delay cells and its drive-1 cells | open |
+| Coverage | 90% lines and branches | 99.0% and 99.2% at the top (`make ci` at `f476986`); 100% and 100% in the bank | closed |
+| Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80% (`make ci` at `f476986`); bank 86.7%, 80% | closed |
 
 ## Size
 
@@ -74,10 +81,10 @@ following table (logic cells, with buffers and tie cells counted apart).
 | All (top and four banks) | | 80,482 |
 
 `CELLS_PER_BANK` is 96, the lowest setting accepted, because it comes nearest 74,000 placed cells
-(89,689 at 128). The routed bank counts 12,152 placed cells in sign-off, with its clock tree, hold
-buffers and antenna diodes. The routed top (run F3) holds 43,338 cells without filler and diodes,
-1,921 of them hold buffers and none of the late kit's banned cells, and 1,091 antenna diodes, so the
-two levels hold about 93,000 cells. The top is 40,000 cells against 14,000 planned, and it holds the rest of the excess.
+(89,689 at 128). The routed bank counts 12,154 placed cells in sign-off (run S10), with its clock
+tree, hold buffers and antenna diodes. The routed top (run F9) holds 43,478 cells without filler and
+diodes, 2,332 of them hold buffers and none of the late kit's banned cells, and 1,036 antenna
+diodes, so the two levels hold about 93,000 cells. The top is 40,000 cells against 14,000 planned, and it holds the rest of the excess.
 
 ## Building
 
@@ -102,29 +109,29 @@ The project's own checks stand beside the sign-off command for what it does not 
 through every chain in Icarus (`scripts/scan_shift.py`), flat timing of the top with the banks'
 netlists and SPEF in OpenSTA (`scripts/flat_timing.tcl`), the four-state check after reset
 (`scripts/four_state.sh`) and the floorplan and scan targets (`scripts/check_floorplan.tcl`). Each
-is seen to fail on a case in `tests/cases/`. On the final databases of runs S5 and F3 the scan
-shift passed through all twelve chains of the top (6,278 cycles at 40 ns) and both chains of the
-bank, and the four-state check passed. Flat timing read -0.159 ns setup (func, slow) and -0.020 ns
-hold (fast, both modes), and the floorplan check fails the top's strips (36.2% and 66.2% against the
-banks' 56.1%). These ran as the commands of `make project-checks`, one by one, beside the sign-off
-run. The hand-off views of both levels (GDS, LEF, Liberty at three corners, one corner a session,
-netlist, SPEF and SDC of both modes) were written by the commands of `make views` from the same
-final databases.
+is seen to fail on a case in `tests/cases/`. On the final databases of runs S10 and F9 the scan
+shift passed through all twelve chains of the top (6,281 cycles at 40 ns) and both chains of the
+bank, and the four-state check passed. Flat timing read +0.327 ns setup (func, slow) and -0.047 ns
+hold (fast, both modes), and the floorplan check fails the top's strips. These ran as `make
+project-checks` beside the sign-off run. The hand-off views of both levels (GDS, LEF, Liberty at
+three corners, one corner a session, netlist, SPEF and SDC of both modes) were written by `make
+views` from the same final databases.
 
 ## Open
 
-- Top setup: -0.440 ns at slow on 53 endpoints (run S9), from one receive port's header state
-  through the shared allocation to another port's header registers (`g_rx[0].u_rx.head_known` to
-  `g_rx[1].u_rx.head_data`). The post-route repair of commit `367df4d` reached -0.047 ns on the
-  same routed database (run F5, the flow's extraction), and is not yet built to GDS or signed off.
+- The top's sign-off run S14 stopped before DRC, LVS, gate and RTL simulation, mutants and the
+  record check finished: its DRC tables took up to 18 GB each beside the command's own 13 GB on a
+  47 GB machine, and the kernel ended two of them. The same checks passed on the layout of the
+  earlier RTL with the same floorplan (run S11), and have not been run on this layout.
 - Top outline: the band needs fourteen rows for the wires and flops at the SRAM pins, so the die is
   8.62 mm2, 6.3% over the 8.11 mm2 of the tight outline, and the strips start at 37%, 19 points under
-  the banks, which the floorplan check fails. The east strip ends at 66.2% with the bank clock pads
-  and the hold buffers of the read data.
-- RTL freeze is not declared. The append engine's checks were moved ahead of the grant in commit
-  `5464ba7`, and the remaining setup miss lies on the receive ports' allocation path.
-- `make signoff` has not yet run from a clean checkout with these scripts; the top was built in a
-  second checkout of the same commit.
+  the banks, which the floorplan check fails (44.3% and 53.0% in the final database of run F9). Three
+  floorplans missed the target (runs P10, P14 and P19), and the row stays listed with its best figure.
+- Flat hold at the fabric data inputs: -0.047 ns at fast (both modes), where the top's own sign-off
+  passes. Flat timing takes the port budgets' reference register from the mean clock arrival of all
+  registers, the banks' included, which lies earlier than the top's own.
+- `make signoff` from a clean checkout of the current commit: the last one (commit `78c07c6`, runs
+  S10 and S11) predates the row slots and the post-route repair's fast factors.
 - The late-kit derivation and the ECO of both levels.
 
 ## Documents
