@@ -103,11 +103,18 @@ set remove_rebuffer_chains 1
 set port_hold_buffer  sg13g2_buf_2
 set port_hold_step    0.05
 
-# Timed flat, the port budgets count from the register nearest the mean
-# arrival of all registers, the banks' included, which lies about 0.05 ns
-# earlier than the top's own. Input ports therefore keep a wider hold
-# margin, so that they hold in both views.
-set port_input_hold_margin 0.12
+# Timed flat, the port budgets of the core clock's inputs count from the
+# register nearest the mean arrival of all registers, the banks' included,
+# which lies 0.17 ns earlier at the fast corner than the top's own (run F9).
+# The fabric, ready and scan inputs therefore keep a wider hold margin, so
+# that they hold in both views. The resets keep the narrower one, since
+# every buffer on rst_n also delays its bounded path into the banks.
+set port_input_hold_margin {
+  fab*      0.22
+  eg_tready 0.22
+  scan_in*  0.22
+  *         0.12
+}
 
 # Sign-off's fast corner keeps the extraction's resistance and scales only
 # its capacitance, by 0.88. With resistance at 0.83, the trunk's long wires

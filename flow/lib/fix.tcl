@@ -292,17 +292,29 @@ repair_on_extraction hold
 # The resizer leaves a hold miss at an output port behind its port buffer
 # alone. A level that sets port_hold_buffer puts that buffer at each such
 # port, as many as the last extraction's slack asks for at port_hold_step
-# each. Input ports get the same to port_input_hold_margin where a level
-# sets one.
+# each. Input ports get the same where a level lists them in
+# port_input_hold_margin, as pairs of a port pattern and its margin, the
+# first match binding.
+proc input_hold_margin {port} {
+  if {![info exists ::port_input_hold_margin]} {
+    return ""
+  }
+  foreach {pattern margin} $::port_input_hold_margin {
+    if {[string match $pattern $port]} {
+      return $margin
+    }
+  }
+  return ""
+}
+
 if {[info exists port_hold_buffer]} {
   set needs {}
   foreach mode {func shift} {
     set channel [open $out/fix_${before_tag}_${mode}_ports.txt]
     foreach {port slack} [read $channel] {
       set input [expr {[get_property [get_ports $port] direction] eq "input"}]
-      if {$input && ![info exists port_input_hold_margin]} continue
-      set margin [expr {$input ? $port_input_hold_margin : $hold_margin}]
-      if {$slack >= $margin} continue
+      set margin [expr {$input ? [input_hold_margin $port] : $hold_margin}]
+      if {$margin eq "" || $slack >= $margin} continue
       set count [expr {int(ceil(($margin - $slack) / $port_hold_step))}]
       if {![dict exists $needs $port] || [dict get $needs $port] < $count} {
         dict set needs $port $count
