@@ -37,7 +37,16 @@ if {$::env(STAGE) ni {floorplan place}} {
 read_sdc $sdc(func)
 source $platform_dir/setRC.tcl
 if {$::env(STAGE) eq "final"} {
-  read_spef $out/final.spef
+  # The slow and fast views take their own corner's extraction, the typical
+  # view the nominal one. From the nominal one, the fast view gave a
+  # clock-to-output 0.07 ns longer than the fast extraction, and the top read
+  # 0.05 ns of hold at a bank output that flat timing missed by 0.004 ns
+  # (run F12).
+  if {$corner eq "typ"} {
+    read_spef $out/final.spef
+  } else {
+    read_spef $out/final_$corner.spef
+  }
 } else {
   estimate_parasitics -placement
 }
