@@ -1138,7 +1138,8 @@ gds        gds.sh              the final DEF streamed by KLayout with the cell a
                                layouts, and the bank's layout at the top
 
 views      views.tcl           Liberty at the slow, typical and fast corners, one corner a
-                               session, and the abstract LEF
+                               session, each from its own corner's extraction (the typical
+                               from the nominal one), and the abstract LEF
 =========  ==================  ==============================================================
 
 The top reads the bank through the abstract and the timing views of the bank's final database.
@@ -1222,10 +1223,12 @@ more apart on average is kept, because it repeats a long wire: with every chain 
 F6. The ``cts`` and ``grt`` stages mend their own repairs the same way, without that exception. An output port that the
 extraction finds short of hold gets ``sg13g2_buf_2`` cells ahead of it, one for each 0.05 ns
 missing, because the resizer leaves a hold miss behind a port buffer alone. The top's input ports
-get the same cells up to a hold margin of 0.12 ns. Timed flat, the port budgets count from the
-register nearest the mean clock arrival of all registers, the banks' included, and that register is
-clocked about 0.05 ns earlier than the one that the top alone picks, so the fabric inputs read 0.05
-ns less hold there (flat timing on the parasitics of run S9). The top also runs the stage in up to
+get the same cells up to a hold margin that is set by port pattern, the first match binding. Timed
+flat, the port budgets of the core clock's inputs count from the register nearest the mean clock
+arrival of all registers, the banks' included, and that register is clocked 0.17 ns earlier at fast
+than the one that the top alone picks (run F9). The fabric, ready and scan inputs therefore get a
+margin of 0.22 ns, and the rest 0.12 ns, because every buffer on ``rst_n`` also delays its bounded
+path into the banks in shift mode. The top also runs the stage in up to
 three rounds while a slack is missed, each on the extraction of the last, so that the wires of the
 last round's new cells are measured rather than estimated. A pin over its capacitance or slew limit
 at slow also starts another round. A later round repairs setup only where the last extraction

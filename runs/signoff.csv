@@ -2,19 +2,19 @@ name,figure,value
 erb,bench_append_latency,7
 erb,bench_egress_words_per_cycle,1
 erb,bench_ingress_words_per_cycle,1
-erb,cell_area_um2,821201
+erb,cell_area_um2,818035
 erb,core_area_um2,8.57962e+06
 erb,die_area_um2,8.61597e+06
 erb,excepted_endpoints,468
 erb,exceptions,18
-erb,hold_slack_ns,0.04637
+erb,hold_slack_ns,0.050921
 erb,max_delays_ns,40.333
 erb,period_ns,8.333
-erb,power_mw,125.583
-erb,setup_slack_ns,-0.439786
-erb,synth_cells,42299
-erb,timed_endpoints,32020
-erb,wire_length_um,3.78406e+06
+erb,power_mw,126.575
+erb,setup_slack_ns,0.125736
+erb,synth_cells,42980
+erb,timed_endpoints,32044
+erb,wire_length_um,3.77378e+06
 erb_bank,bench_append_latency,7
 erb_bank,bench_egress_words_per_cycle,1
 erb_bank,bench_ingress_words_per_cycle,1

@@ -10,54 +10,52 @@ at the top.
 
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
-The picture shows the routed top with its filler (run F9, die 3,595.2 x 2,396.5 um) and the bank
+The picture shows the routed top with its filler (run F12, die 3,595.2 x 2,396.5 um) and the bank
 in its four places, stacked between the west and east strips above a 211.7 um band that holds the
 two context SRAMs. SRAMs are blue, flops green and other cells and filler grey. `make picture`
 draws it from the databases.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit `9efcb1d`; later RTL changes need
-a reason from a report, a review or a failing test. The bank `erb_bank` gives **SIGNOFF PASS** (28
-checks, none open) in `make signoff` from a clean checkout (run S10). The top is routed to GDS
-with no router, antenna or overflow fault (run F9), and its sign-off (run S14) passed every check
-that finished, setup and hold in both modes at every corner included, but was stopped before DRC,
-LVS, gate and RTL simulation, mutants and the record check had finished, because its DRC tables
-had filled the machine's memory. The top is therefore not signed off either.
-The project's own checks pass the scan shift through every chain of both levels, the four-state
-check and flat setup, and miss flat hold at the fabric inputs by 0.047 ns at fast and the strips'
-starting utilization (44.3% and 53.0% against the banks' 56.1%). The late-kit ECO has not started.
-Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, although the sign-off command passes at both levels. RTL freeze
+is declared at commit `9efcb1d`; later RTL changes need a reason from a report, a review or a
+failing test. `signoff run` gives **SIGNOFF PASS** for the bank `erb_bank` (28 checks, run S16)
+and for the top `erb` (30 checks, DRC, LVS and the bank's record among them, run S18). The
+project's own checks pass the scan shift through every chain of both levels, the four-state check
+and flat setup, and miss flat hold by 0.004 ns at fast at one bank output and the strips' starting
+utilization (44.3% and 53.0% against the banks' 56.1%). `make signoff` has not yet run from a
+clean checkout of the current commit. The late-kit ECO has not started. Every miss stands in
+`signoff/pending` with its figure and cause.
 
-The bank figures come from `make signoff THREADS=8 SIGNOFF_JOBS=3` on a clean checkout of commit
-`78c07c6` (run S10 of `runs/runs.rst`); the bank's files are the same at every later commit. The
-top figures come from the scripts of commit `a602938` with the RTL of `9efcb1d`: `make gds-erb`
-built the top from synthesis to the routed database at `9efcb1d` (runs P25, C13, G11 and R7), the
-stages up to routing were stamped again without running at `a602938`, which changes only the `fix`
-stage and the RC factors that it and the `final` stage read, and those stages and the GDS then ran
-(run F9). Sign-off is `signoff run
-signoff/erb.toml -j 3 --record` on that GDS (run S14), and the project's checks ran as the commands
-of `make project-checks` on the same databases. `make signoff` has not yet run from a clean checkout
-of these commits. The bench, coverage and mutant figures come from `make ci` on a clean clone of commit `f476986`.
+The bank's database comes from `make signoff THREADS=8 SIGNOFF_JOBS=3` on a clean checkout of
+commit `78c07c6` (run S10); its files are the same at every later commit. Its sign-off S16 ran at
+commit `69def57` with the current RTL. The top comes from the scripts of commit `69def57` with the
+RTL of `9efcb1d`: `make gds-erb` built it from synthesis to the routed database at `9efcb1d` (runs
+P25, C13, G11 and R7), the stages up to routing were stamped again without running, since the later
+commits change only what the `fix` and `final` stages read, and those stages and the GDS then ran
+(run F12). Sign-off is `signoff run signoff/erb.toml -j 2 --record` on that GDS (run S18), and the
+project's checks ran as `make project-checks` on the same databases. The bench, coverage and mutant
+figures come from the same sign-off run. Commit `d05747b` changes the bank's timing views, and with
+them every stage of the top; its first run is the clean `make signoff` named under Open.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (run S10); top +0.386 ns (func) and +0.137 ns (shift) at slow (run S14) | met before the ECO; top sign-off unfinished |
-| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (run S10); top +0.024 ns at fast in both modes (run S14) | met before the ECO; top sign-off unfinished |
-| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S14) | closed |
-| Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S14) | closed |
-| APB inputs and outputs | 8 ns | met in the top's sign-off (run S14) | closed |
-| Flat timing of both levels | slack >= 0 | setup +0.327 ns (func, slow); hold -0.047 ns at fast at the fabric data inputs, +0.032 ns at slow (runs S10 and F9) | hold open |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (run S16); top +0.126 ns (func) and +0.144 ns (shift) at slow (run S18) | met before the ECO |
+| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (run S16); top +0.051 ns at fast in both modes (run S18) | met before the ECO |
+| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S18) | closed |
+| Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S18) | closed |
+| APB inputs and outputs | 8 ns | met in the top's sign-off (run S18) | closed |
+| Flat timing of both levels | slack >= 0 | setup +0.073 ns (func, slow); hold -0.004 ns at fast at one bank output, +0.181 ns at slow (runs S10 and F12) | hold open |
 | Partition starting utilization | 56% | bank 56.1% (cells and SRAMs over the core) | closed |
 | Top channels between partitions | at most 30 um | 18.9 um | closed |
-| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500; strips at 37.0% and 37.0% at the floorplan, 44.3% and 53.0% in the final database (run F9) | 3:2 closed; strips open after three floorplans |
-| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV, run S10); top 0.06% on VDD and 0.10% (1.2 mV) on VSS (run S14) | closed |
+| Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500; strips at 37.0% and 37.0% at the floorplan, 44.3% and 53.0% in the final database (run F12) | 3:2 closed; strips open after three floorplans |
+| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (0.6 mV, run S16); top 0.06% on VDD and 0.10% (1.2 mV) on VSS (run S18) | closed |
 | Append latency | at most 7 cycles | 7 (bench `workload`) | closed on RTL |
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | closed on RTL |
 | Egress | 1 beat a cycle | 1.000 (bench `workload`) | closed on RTL |
-| No banned cell after the ECO | none | ECO not started; the top holds none already (run F9), the bank 231 delay cells and its drive-1 cells | open |
-| Coverage | 90% lines and branches | 99.0% and 99.2% at the top (`make ci` at `f476986`); 100% and 100% in the bank | closed |
-| Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80% (`make ci` at `f476986`); bank 86.7%, 80% | closed |
+| No banned cell after the ECO | none | ECO not started; the top holds none already (run F12), the bank 231 delay cells and its drive-1 cells | open |
+| Coverage | 90% lines and branches | top 99.0% and 99.2% (run S18); 100% and 100% in the bank | closed |
+| Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80% (run S18); bank 86.7%, 80% | closed |
 
 ## Size
 
@@ -82,8 +80,8 @@ following table (logic cells, with buffers and tie cells counted apart).
 
 `CELLS_PER_BANK` is 96, the lowest setting accepted, because it comes nearest 74,000 placed cells
 (89,689 at 128). The routed bank counts 12,154 placed cells in sign-off (run S10), with its clock
-tree, hold buffers and antenna diodes. The routed top (run F9) holds 43,478 cells without filler and
-diodes, 2,332 of them hold buffers and none of the late kit's banned cells, and 1,036 antenna
+tree, hold buffers and antenna diodes. The routed top (run F12) holds 43,781 cells without filler
+and diodes, 2,634 of them hold buffers and none of the late kit's banned cells, and 1,044 antenna
 diodes, so the two levels hold about 93,000 cells. The top is 40,000 cells against 14,000 planned, and it holds the rest of the excess.
 
 ## Building
@@ -109,9 +107,9 @@ The project's own checks stand beside the sign-off command for what it does not 
 through every chain in Icarus (`scripts/scan_shift.py`), flat timing of the top with the banks'
 netlists and SPEF in OpenSTA (`scripts/flat_timing.tcl`), the four-state check after reset
 (`scripts/four_state.sh`) and the floorplan and scan targets (`scripts/check_floorplan.tcl`). Each
-is seen to fail on a case in `tests/cases/`. On the final databases of runs S10 and F9 the scan
+is seen to fail on a case in `tests/cases/`. On the final databases of runs S10 and F12 the scan
 shift passed through all twelve chains of the top (6,281 cycles at 40 ns) and both chains of the
-bank, and the four-state check passed. Flat timing read +0.327 ns setup (func, slow) and -0.047 ns
+bank, and the four-state check passed. Flat timing read +0.073 ns setup (func, slow) and -0.004 ns
 hold (fast, both modes), and the floorplan check fails the top's strips. These ran as `make
 project-checks` beside the sign-off run. The hand-off views of both levels (GDS, LEF, Liberty at
 three corners, one corner a session, netlist, SPEF and SDC of both modes) were written by `make
@@ -119,19 +117,18 @@ views` from the same final databases.
 
 ## Open
 
-- The top's sign-off run S14 stopped before DRC, LVS, gate and RTL simulation, mutants and the
-  record check finished: its DRC tables took up to 18 GB each beside the command's own 13 GB on a
-  47 GB machine, and the kernel ended two of them. The same checks passed on the layout of the
-  earlier RTL with the same floorplan (run S11), and have not been run on this layout.
 - Top outline: the band needs fourteen rows for the wires and flops at the SRAM pins, so the die is
   8.62 mm2, 6.3% over the 8.11 mm2 of the tight outline, and the strips start at 37%, 19 points under
-  the banks, which the floorplan check fails (44.3% and 53.0% in the final database of run F9). Three
-  floorplans missed the target (runs P10, P14 and P19), and the row stays listed with its best figure.
-- Flat hold at the fabric data inputs: -0.047 ns at fast (both modes), where the top's own sign-off
-  passes. Flat timing takes the port budgets' reference register from the mean clock arrival of all
-  registers, the banks' included, which lies earlier than the top's own.
+  the banks, which the floorplan check fails (44.3% and 53.0% in the final database of run F12).
+  Three floorplans missed the target (runs P10, P14 and P19), and the row stays listed with its best
+  figure.
+- Flat hold: -0.004 ns at fast (both modes) at `u_egress.capture[100]`, from `u_bank2/rd_data[87]`,
+  where the top reads at least +0.051 ns. The bank's fast timing view was written from its nominal
+  extraction, 0.08 ns slower at that output than its fast extraction. Commit `d05747b` writes each
+  view from its own corner's extraction; the top has not yet been built with those views.
 - `make signoff` from a clean checkout of the current commit: the last one (commit `78c07c6`, runs
-  S10 and S11) predates the row slots and the post-route repair's fast factors.
+  S10 and S11) predates the row slots, the post-route repair's fast factors and input margins, and
+  the views by corner.
 - The late-kit derivation and the ECO of both levels.
 
 ## Documents
