@@ -36,7 +36,10 @@ commits change only what the `fix` and `final` stages read, and those stages and
 (run F12). Sign-off is `signoff run signoff/erb.toml -j 2 --record` on that GDS (run S18), and the
 project's checks ran as `make project-checks` on the same databases. The bench, coverage and mutant
 figures come from the same sign-off run. Commit `d05747b` changes the bank's timing views, and with
-them every stage of the top; its first run is the clean `make signoff` named under Open.
+them every stage of the top. Its clean `make signoff` built both levels (the bank to the same final
+database, the top as run F13, which met timing in the flow's extraction), and flat timing passes on
+those final databases (hold +0.032 ns at fast, setup +0.200 ns at slow); that run's sign-off had not
+finished at this record, so run F13 is not yet signed off.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -45,7 +48,7 @@ them every stage of the top; its first run is the clean `make signoff` named und
 | Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met in the top's sign-off (run S18) | closed |
 | Egress outputs / ready input | 4.2 ns / 4.2 ns | met in the top's sign-off (run S18) | closed |
 | APB inputs and outputs | 8 ns | met in the top's sign-off (run S18) | closed |
-| Flat timing of both levels | slack >= 0 | setup +0.073 ns (func, slow); hold -0.004 ns at fast at one bank output, +0.181 ns at slow (runs S10 and F12) | hold open |
+| Flat timing of both levels | slack >= 0 | setup +0.073 ns (func, slow); hold -0.004 ns at fast at one bank output, +0.181 ns at slow (runs S10 and F12); setup +0.200 ns and hold +0.032 ns on the top of run F13, not yet signed off | open until F13 signs off |
 | Partition starting utilization | 56% | bank 56.1% (cells and SRAMs over the core) | closed |
 | Top channels between partitions | at most 30 um | 18.9 um | closed |
 | Die outline | 3:2 from a tight starting utilization | 3,595.2 x 2,396.5 um, 1.500; strips at 37.0% and 37.0% at the floorplan, 44.3% and 53.0% in the final database (run F12) | 3:2 closed; strips open after three floorplans |
@@ -123,12 +126,15 @@ views` from the same final databases.
   Three floorplans missed the target (runs P10, P14 and P19), and the row stays listed with its best
   figure.
 - Flat hold: -0.004 ns at fast (both modes) at `u_egress.capture[100]`, from `u_bank2/rd_data[87]`,
-  where the top reads at least +0.051 ns. The bank's fast timing view was written from its nominal
-  extraction, 0.08 ns slower at that output than its fast extraction. Commit `d05747b` writes each
-  view from its own corner's extraction; the top has not yet been built with those views.
+  on the signed-off top of run F12, where the top reads +0.051 ns. The bank's fast timing view was
+  written from its nominal extraction, 0.08 ns slower at that output than its fast extraction.
+  Commit `d05747b` writes each view from its own corner's extraction, and flat timing passes on the
+  top built with those views (run F13), whose sign-off has not finished.
 - `make signoff` from a clean checkout of the current commit: the last one (commit `78c07c6`, runs
   S10 and S11) predates the row slots, the post-route repair's fast factors and input margins, and
   the views by corner.
+- The post-route repair drops a later round whose worst slack is lower by any amount: run F10 lost
+  a round that gained 0.366 ns in func for 0.001 ns lost in shift.
 - The late-kit derivation and the ECO of both levels.
 
 ## Documents
