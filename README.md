@@ -38,8 +38,9 @@ project's checks ran as `make project-checks` on the same databases. The bench, 
 figures come from the same sign-off run. Commit `d05747b` changes the bank's timing views, and with
 them every stage of the top. Its clean `make signoff` built both levels (the bank to the same final
 database, the top as run F13, which met timing in the flow's extraction), and flat timing passes on
-those final databases (hold +0.032 ns at fast, setup +0.200 ns at slow); that run's sign-off had not
-finished at this record, so run F13 is not yet signed off.
+those final databases (hold +0.032 ns at fast, setup +0.200 ns at slow). In that run the bank gave
+SIGNOFF PASS (29 checks, the lock compared, run S19); the top's sign-off had not finished at this
+record, so run F13 is not yet signed off.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
