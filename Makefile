@@ -239,8 +239,8 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) views BANK_VIEW=final
 	status=0; \
-	$(SIGNOFF) run signoff/erb_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/erb.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/erb_bank.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/erb.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) project-checks BANK_VIEW=final || status=1; \
 	exit $$status
 

@@ -1232,8 +1232,13 @@ path into the banks in shift mode. The top also runs the stage in up to
 three rounds while a slack is missed, each on the extraction of the last, so that the wires of the
 last round's new cells are measured rather than estimated. A pin over its capacitance or slew limit
 at slow also starts another round. A later round repairs setup only where the last extraction
-missed it, and a round that lowers the worst slack or leaves a router or antenna fault is dropped,
-so that the round before it stands.
+missed it. A round is dropped, and the round before it stands, when it leaves a router or antenna
+fault or a larger summed miss, which adds up the negative worst slacks of the eight groups of mode,
+corner and check. Each group is a miss that sign-off fails on its own, so a round that gains in one
+group and loses a few picoseconds in another must stand. With the worst slack of all groups as the
+rule, round 2 of run F10 was dropped although it took func setup at slow from -0.134 to +0.232 ns
+and lost only 0.001 ns of shift setup (-0.261 to -0.262 ns). Its summed miss went from -0.395 to
+-0.262 ns, and the rule now keeps it.
 
 The top sets ``full_reroute``. Its global router stops in the incremental reroute that the resizer
 drives (GRT-0228 and GRT-0229, an edge usage of 65535) and in the one that the repair starts on the

@@ -61,3 +61,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_append_latency"
 max = 7
+
+# Outline set at RTL freeze: 3,595.2 x 2,396.5 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 8616000

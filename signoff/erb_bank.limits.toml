@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# Outline set at RTL freeze: 2,769.1 x 529.2 um, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1466000

@@ -454,23 +454,32 @@ close $channel
 file copy -force $out/fix_summary.txt $out/fix_summary_round$round.txt
 puts [exec cat $out/fix_summary.txt]
 
-# A later round that lowers the worst slack or leaves a router or antenna
-# fault is dropped, and the round before it stands: round 2 of run F6 went
-# from -0.516 to -0.550 ns.
-set worst_before 1e9
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    foreach check {setup hold} {
-      set worst_before [expr {min($worst_before, [dict get $before $mode $corner $check])}]
+# A later round is dropped when it leaves a router or antenna fault or a
+# larger summed miss, the negative worst slacks of the eight mode, corner and
+# check groups added up. Each group is a miss of its own, so a round that
+# loses a picosecond in one group for a gain in another is kept: round 2 of
+# run F10 took func setup from -0.134 to +0.232 ns and shift setup from
+# -0.261 to -0.262 ns, and the worst slack alone dropped it.
+proc summed_miss {slacks} {
+  set miss 0.0
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        set miss [expr {$miss + min(0.0, [dict get $slacks $mode $corner $check])}]
+      }
     }
   }
+  return $miss
 }
-if {$round > 1 && ($worst < $worst_before || $antenna_nets > 0 || $violations > 0)} {
+set miss_before [summed_miss $before]
+set miss_after  [summed_miss $after]
+puts [format "summed miss %.3f ns before the round, %.3f ns after it" $miss_before $miss_after]
+if {$round > 1 && ($miss_after < $miss_before || $antenna_nets > 0 || $violations > 0)} {
   set last [expr {$round - 1}]
   file rename -force $out/fix.odb $out/fix_dropped_round$round.odb
   file copy -force $out/fix_round$last.odb $out/fix.odb
   file copy -force $out/fix_summary_round$last.txt $out/fix_summary.txt
-  utl::warn FLW 135 "round $round left [format %.3f $worst] ns against [format %.3f $worst_before] ns before it, with $violations router and $antenna_nets antenna faults; round $last stands"
+  utl::warn FLW 135 "round $round left a summed miss of [format %.3f $miss_after] ns against [format %.3f $miss_before] ns before it, with $violations router and $antenna_nets antenna faults; round $last stands"
   exit
 }
 file copy -force $out/fix.odb $out/fix_round$round.odb
