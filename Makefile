@@ -229,6 +229,179 @@ views: $(BUILD)/erb_bank/final.gds $(BUILD)/erb/final.gds $(bank_views) $(top_vi
 .PHONY: views
 
 # ----------------------------------------------------------------------------
+# Late kit
+# ----------------------------------------------------------------------------
+# The kit's late release is derived from the installed one into the build
+# folder: layer RC and extraction rules with 10% more capacitance on Metal1
+# to Metal5, and Liberty views that mark the banned cells dont_use.
+LATE_KIT   ?= $(BUILD)/late_kit
+late_home   = $(abspath $(LATE_KIT))/flow
+kit_home   := $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_inputs := $(kit_home)/setRC.tcl $(kit_home)/IHP_rcx_patterns.rules $(kit_home)/rcx_patterns.rules \
+              $(kit_home)/lef/sg13g2_tech.lef $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+              $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(kit_home)/lib/sg13g2_stdcell_$(corner).lib)
+late_files := $(LATE_KIT)/banned_cells.txt $(LATE_KIT)/flow/platforms/ihp-sg13g2/setRC.tcl \
+              $(LATE_KIT)/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# The stamp stands beside the folder, which the script replaces whole.
+$(LATE_KIT).hash: flow/lib/late_kit.py $(kit_inputs) FORCE
+	$(stamp)
+
+$(late_files) &: $(LATE_KIT).hash
+	$(PYTHON) flow/lib/late_kit.py $(LATE_KIT)
+
+late-kit: $(late_files)
+
+# Damaged copies of the kit that the derivation must refuse
+late-kit-cases:
+	mkdir -p $(BUILD)/late_kit_cases
+	tests/cases/late_kit_missing_layer.sh $(BUILD)/late_kit_cases
+
+.PHONY: late-kit late-kit-cases
+
+# ----------------------------------------------------------------------------
+# Late-kit ECO
+# ----------------------------------------------------------------------------
+# Each level's ECO starts from its signed-off final database and builds in a
+# folder of its own, where the top finds the bank's views after the bank's
+# ECO. The stages are the flow's own scripts, run on the derived kit.
+ECO ?= $(BUILD)/eco
+
+define eco_stage
+	cd $(CURDIR) && LEVEL=$(1) BUILD=$(ECO) OUT=$(ECO)/$(1) THREADS=$(THREADS) FLOW_HOME=$(late_home) \
+	  START=$(BUILD)/$(1)/final.odb BANNED=$(LATE_KIT)/banned_cells.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/$(2).tcl > $(ECO)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(ECO)/$(1)/$(2).log; exit 1; }
+endef
+
+define eco_rules
+$(ECO)/$(1)/eco.hash: $(BUILD)/$(1)/final.odb $(late_files) flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl $(lib_tcl) $(2) FORCE
+	$$(stamp)
+
+$(ECO)/$(1)/route.odb: $(ECO)/$(1)/eco.hash
+	$$(call eco_stage,$(1),eco)
+
+$(ECO)/$(1)/fix.hash: $(ECO)/$(1)/route.odb flow/lib/fix.tcl flow/$(1)/setup.tcl $(lib_tcl) $(call sdc_files,$(1)) $(2) FORCE
+	$$(stamp)
+
+$(ECO)/$(1)/fix.odb: $(ECO)/$(1)/fix.hash
+	$$(call eco_stage,$(1),fix)
+
+$(ECO)/$(1)/final.hash: $(ECO)/$(1)/fix.odb flow/lib/finish.tcl flow/$(1)/setup.tcl $(lib_tcl) $(call sdc_files,$(1)) FORCE
+	$$(stamp)
+
+$(ECO)/$(1)/final.odb: $(ECO)/$(1)/final.hash
+	$$(call eco_stage,$(1),finish)
+
+$(ECO)/$(1)/gds.hash: $(ECO)/$(1)/final.odb flow/lib/gds.sh $(3) FORCE
+	$$(stamp)
+
+$(ECO)/$(1)/final.gds: $(ECO)/$(1)/gds.hash
+	FLOW_HOME=$(late_home) flow/lib/gds.sh $(1) $(ECO) $(cell_gds) $(3)
+
+$(ECO)/$(1)/views.hash: $(ECO)/$(1)/final.odb flow/lib/views.tcl flow/lib/kit.tcl constraints/$(1)_func.sdc FORCE
+	$$(stamp)
+
+$(ECO)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(ECO)/$(1)/$(1)_$(corner).lib) &: $(ECO)/$(1)/views.hash
+	for corner in slow typ fast; do \
+	  CORNER=$$$$corner STAGE=final LEVEL=$(1) BUILD=$(ECO) OUT=$(ECO)/$(1) THREADS=$(THREADS) FLOW_HOME=$(late_home) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
+	    > $(ECO)/$(1)/views_$$$$corner.log 2>&1 || { tail -30 $(ECO)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+
+$(ECO)/$(1)/final_func.sdc $(ECO)/$(1)/final_shift.sdc &: $(ECO)/$(1)/final.odb flow/lib/sdc.tcl
+	for mode in func shift; do \
+	  MODE=$$$$mode LEVEL=$(1) BUILD=$(ECO) OUT=$(ECO)/$(1) THREADS=1 FLOW_HOME=$(late_home) \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/lib/sdc.tcl > $(ECO)/$(1)/sdc_final_$$$$mode.log 2>&1 \
+	    || { tail -20 $(ECO)/$(1)/sdc_final_$$$$mode.log; exit 1; }; \
+	done
+
+eco-$(1): $(ECO)/$(1)/final.gds
+
+.PHONY: eco-$(1)
+endef
+
+eco_bank_views := $(ECO)/erb_bank/erb_bank.lef $(foreach corner,slow typ fast,$(ECO)/erb_bank/erb_bank_$(corner).lib)
+
+$(eval $(call eco_rules,erb_bank,,$(sram_gds)))
+$(eval $(call eco_rules,erb,$(eco_bank_views),$(sram_gds) $(ECO)/erb_bank/final.gds))
+
+# Hand-off views after the ECO, in a folder of their own
+HANDOFF_ECO ?= $(BUILD)/handoff_eco
+eco_views := $(foreach level,erb_bank erb,$(ECO)/$(level)/final.gds $(ECO)/$(level)/$(level).lef \
+               $(ECO)/$(level)/final_func.sdc $(ECO)/$(level)/final_shift.sdc)
+
+views-eco: $(eco_views)
+	for level in erb_bank erb; do \
+	  mkdir -p $(HANDOFF_ECO)/$$level; \
+	  cp $(ECO)/$$level/final.gds $(HANDOFF_ECO)/$$level/$$level.gds; \
+	  cp $(ECO)/$$level/$$level.lef $(ECO)/$$level/$${level}_*.lib $(HANDOFF_ECO)/$$level/; \
+	  cp $(ECO)/$$level/final.v $(HANDOFF_ECO)/$$level/$$level.v; \
+	  cp $(ECO)/$$level/final.spef $(HANDOFF_ECO)/$$level/$$level.spef; \
+	  for corner in slow fast; do cp $(ECO)/$$level/final_$$corner.spef $(HANDOFF_ECO)/$$level/$${level}_$$corner.spef; done; \
+	  for mode in func shift; do cp $(ECO)/$$level/final_$$mode.sdc $(HANDOFF_ECO)/$$level/$${level}_$$mode.sdc; done; \
+	done
+	ls -l $(HANDOFF_ECO)/*
+
+.PHONY: views-eco
+
+# ----------------------------------------------------------------------------
+# Project checks after the ECO
+# ----------------------------------------------------------------------------
+# The scan chains and the floorplan targets are those of the signed-off
+# build, since the ECO moves no flop from its chain and no pin.
+banned-cells: $(BUILD)/late_kit/banned_cells.txt $(ECO)/erb_bank/final.odb $(ECO)/erb/final.odb
+	$(PYTHON) scripts/banned_cells.py --banned $(LATE_KIT)/banned_cells.txt \
+	  --before erb_bank=$(BUILD)/erb_bank/final.v --before erb=$(BUILD)/erb/final.v \
+	  --after erb_bank=$(ECO)/erb_bank/final.v --after erb=$(ECO)/erb/final.v
+
+# A netlist with a banned cell that the check must refuse
+banned-cells-cases: $(LATE_KIT)/banned_cells.txt
+	! $(PYTHON) scripts/banned_cells.py --banned $(LATE_KIT)/banned_cells.txt \
+	  --after erb_bank=tests/cases/banned_cell.v > $(BUILD)/banned_cells_case.log 2>&1
+	grep -E '^FAIL erb_bank holds 1 sg13g2_inv_1 after the ECO$$' $(BUILD)/banned_cells_case.log
+
+check-floorplan-eco: $(ECO)/erb_bank/final.odb $(ECO)/erb/final.odb
+	status=0; \
+	for level in erb_bank erb; do \
+	  LEVEL=$$level BUILD=$(ECO) DB=$(ECO)/$$level/final.odb START=$(BUILD)/$$level/floorplan.odb \
+	    BANK_START=$(BUILD)/erb_bank/floorplan.odb \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	    > $(ECO)/$$level/check_floorplan.log 2>&1 || status=1; \
+	  grep -v '^\[' $(ECO)/$$level/check_floorplan.log; \
+	done; \
+	exit $$status
+
+scan-shift-eco: $(ECO)/erb_bank/final.odb $(ECO)/erb/final.odb
+	$(PYTHON) scripts/scan_shift.py erb_bank --build $(ECO) --chains $(BUILD)/erb_bank/scan_chains.txt
+	$(PYTHON) scripts/scan_shift.py erb --build $(ECO) --chains $(BUILD)/erb/scan_chains.txt \
+	  --bank-chains $(BUILD)/erb_bank/scan_chains.txt
+
+flat-timing-eco: $(ECO)/erb_bank/final.odb $(ECO)/erb/final.odb
+	status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode BUILD=$(ECO) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	      > $(ECO)/erb/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(flat timing|NOTE|PASS|FAIL)' $(ECO)/erb/flat_timing_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+project-checks-eco:
+	status=0; \
+	$(MAKE) banned-cells || status=1; \
+	$(MAKE) banned-cells-cases || status=1; \
+	$(MAKE) late-kit-cases || status=1; \
+	$(MAKE) check-floorplan-eco || status=1; \
+	$(MAKE) scan-shift-eco || status=1; \
+	$(MAKE) flat-timing-eco || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
+
+.PHONY: banned-cells banned-cells-cases check-floorplan-eco scan-shift-eco flat-timing-eco project-checks-eco
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS with their hand-off views, the sign-off command on the
@@ -242,6 +415,10 @@ signoff:
 	$(SIGNOFF) run signoff/erb_bank.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(SIGNOFF) run signoff/erb.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) project-checks BANK_VIEW=final || status=1; \
+	$(MAKE) views-eco || status=1; \
+	$(SIGNOFF) run signoff/erb_bank_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/erb_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) project-checks-eco || status=1; \
 	exit $$status
 
 project-checks:

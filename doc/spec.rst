@@ -132,47 +132,125 @@ partial.
 3 Units
 =======
 
-The units and their estimated sizes are listed in the following table. All units are written at full
-size. The measured counts of both levels follow the table.
+The units and their sizes are listed in the following table. All units are written at full size. The
+Cells column gives the synthesized logic cells of each unit at 96 cells a bank, without buffers and
+ties, from the synthesis of commit 5c274db.
 
 ================  ========  ==============================================================  ======
 Unit              Level     Function                                                        Cells
 ================  ========  ==============================================================  ======
-erb_rx (x4)       erb       framing, CRC-32 check, header decode, context prefetch, 32 to   6,000
+erb_rx (x4)       erb       framing, CRC-32 check, header decode, context prefetch, 32 to   11,349
                             128-bit row assembly
 
-erb_alloc         erb       bank allocator and credit manager                               700
+erb_alloc         erb       bank allocator and credit manager                               2,039
 
-erb_xbar          erb       4x4 row-write crossbar with round-robin at each bank            1,800
+erb_xbar          erb       4x4 row-write crossbar with round-robin at each bank            2,812
 
-erb_append        erb       context pipeline, context valid bits, link writes, completion   2,300
+erb_append        erb       context pipeline, context valid bits, link writes, completion   6,414
                             entries, sequence and length checks, timeout scanner
 
-erb_cq            erb       completion queue, four class rings in one SRAM                  400
+erb_cq            erb       completion queue, four class rings in one SRAM                  836
 
-erb_walker        erb       class scheduler, completion prefetch, chain walk, cell frees,   1,400
+erb_walker        erb       class scheduler, completion prefetch, chain walk, cell frees,   1,454
                             discard walks
 
-erb_egress        erb       AXI4-Stream output stage with an 8-beat FIFO                    2,000
+erb_egress        erb       AXI4-Stream output stage with an 8-beat FIFO                    6,709
 
-erb_apb           erb       APB3 slave, clock-domain handshake, registers and counters      1,500
+erb_apb           erb       APB3 slave, clock-domain handshake, registers and counters      4,479
 
-erb_bank_write    erb_bank  row writes on SRAM port A                                       1,500
+erb_bank_write    erb_bank  row writes on SRAM port A                                       139
 
-erb_bank_read     erb_bank  row reads on SRAM port B, capture at the SRAM outputs           1,000
+erb_bank_read     erb_bank  row reads on SRAM port B, capture at the SRAM outputs           141
 
-erb_bank_link     erb_bank  link memory in flip-flops, 96 entries of next pointer and       6,750
+erb_bank_link     erb_bank  link memory in flip-flops, 96 entries of next pointer and       4,785
                             next byte count
 
-erb_bank_free     erb_bank  free list, a FIFO of cell indices, reset full, two push ports   2,625
+erb_bank_free     erb_bank  free list, a FIFO of cell indices, reset full, two push ports   2,765
 ================  ========  ==============================================================  ======
 
 SRAMs, clock gates and synchronizers are used only through the wrappers ``erb_sram_2p``,
 ``erb_clock_gate``, ``erb_sync`` and ``erb_reset_sync``. Ties, clock buffers and repair add about
 1,000 placed cells at each level, because each SRAM has about 250 constant inputs that are driven
 from shared tie cells at a fanout of 8 at most. The link memory and the free list scale with the
-cells of a bank, and the table gives them at 96. The estimate is then about 69,000 placed cells at
-96 cells a bank and 81,000 at 128.
+cells of a bank.
+
+The planned sizes gave an estimate of about 69,000 placed cells at 96 cells a bank and 81,000 at
+128. For the count of a unit, each level is synthesized with the script, libraries and mapping of
+the flow, but with its hierarchy kept, and the cells of every unit are counted as the flow counts a
+level. The planned and measured sizes are compared in the following table, in logic cells and
+flip-flops, with the cause of every unit above 1.5 times its plan.
+
+================  ========  =======  ======  ==========  =====  ====================================
+Unit              Level     Planned  Logic   Flip-flops  Ratio  Cause of the excess
+================  ========  =======  ======  ==========  =====  ====================================
+erb_rx (one)      erb       1,500    2,842   538         1.89   two 128-bit row slots and three
+                                                                32-bit staging words (352 bits) with
+                                                                load enables, a 128-bit slot
+                                                                multiplexer and the CRC-32 update
+
+erb_rx (x4)       erb       6,000    11,349  2,152       1.89   as for one port
+
+erb_alloc         erb       700      2,039   142         2.91   the credit and free-cell arithmetic
+                                                                (a four-way sum of bank counts, two
+                                                                10-bit accumulators and 15 compares
+                                                                of 8 to 10 bits) and a bank choice
+                                                                for each link over 48 writer-count
+                                                                compares
+
+erb_xbar          erb       1,800    2,812   560         1.56   four 137-bit 4-to-1 row selects into
+                                                                548 bits of bank write registers
+
+erb_append        erb       2,300    6,414   1,005       2.79   five 71-bit context copies (2,700
+                                                                cells), 256 context valid bits with
+                                                                a 256-to-1 read multiplexer, 58-bit
+                                                                capture and write registers of the
+                                                                context record and 104 bits of
+                                                                append requests
+
+erb_cq            erb       400      836     177         2.09   two 31-bit entry registers, eight
+                                                                7-bit ring counts and eight 6-bit
+                                                                ring pointers in flip-flops
+
+erb_walker        erb       1,400    1,454   272         1.04
+
+erb_egress        erb       2,000    6,709   1,484       3.35   the 8-beat FIFO of 141-bit entries
+                                                                in flip-flops (1,128 bits) with its
+                                                                8-to-1 read multiplexer, a 4-to-1
+                                                                bank read select and 141-bit capture
+                                                                and 154-bit output registers
+
+erb_apb           erb       1,500    4,479   613         2.99   fourteen 32-bit event counters (448
+                                                                bits) with their incrementers and a
+                                                                14-way 32-bit read select
+
+erb_reset_sync    erb       none     6       2
+
+erb, all          erb       16,100   36,098  6,407       2.24   the six units above 1.5 times plan
+
+erb_bank_write    erb_bank  1,500    139     138         0.09
+
+erb_bank_read     erb_bank  1,000    141     140         0.14
+
+erb_bank_link     erb_bank  6,750    4,785   1,487       0.71
+
+erb_bank_free     erb_bank  2,625    2,765   722         1.05
+
+erb_reset_sync    erb_bank  none     6       2
+
+erb_bank, all     erb_bank  11,875   7,836   2,489       0.66
+================  ========  =======  ======  ==========  =====  ====================================
+
+Most of the excess at the top is storage in flip-flops. Of the 6,407 flip-flops at the top, 4,780
+have a load enable, and the library has no flip-flop with an enable, so each of them needs a
+multiplexer in front. The bank gates the clock of every link memory and free list entry with a
+``sg13g2_slgcp_1`` instead (196 clock gates in all), so its flip-flops need no such multiplexer.
+
+The units of the top sum to 36,098 logic cells against 32,857 in the flat synthesis of the level,
+and the units of the bank to 7,836 against 7,501. The sums lie 9.9% and 4.5% above the flat figures
+because each unit is mapped alone, with its ports as fixed boundaries. The top flattened before
+mapping gives 31,850. Flattening removes only 64 flip-flops, the time stamps in the four port copies
+of the append engine, because only the stamp of the scanner copy is read. The bank keeps all 2,489
+flip-flops. The flat figures remain the counts of the levels.
 
 The parameter ``CELLS_PER_BANK`` in ``erb_pkg`` (96 to 128 accepted) is set to bring the total
 nearest 74,000 placed cells, and it is 96. The placed counts at both settings are given in the
@@ -182,13 +260,12 @@ following table.
 Level                     128 cells a bank      96 cells a bank
 ========================  ====================  ====================
 erb_bank, each            12,432                10,096
-erb                       39,961                about 40,000
-All                       89,689                about 80,400
+erb                       39,961                39,914
+All                       89,689                80,298
 ========================  ====================  ====================
 
-At 96 the bank places 7,501 logic cells, 2,161 buffers and 434 ties. The top has not been placed at
-96. It holds no memory that the parameter sizes, so its count is taken from the placement at 128.
-Both totals lie above 74,000, and 96 is the accepted setting nearest to it. The buffer then holds
+At 96 the bank places 7,501 logic cells, 2,161 buffers and 434 ties, and the top 31,596 logic
+cells, 7,701 buffers and 617 ties (run P10). Both totals lie above 74,000, and 96 is the accepted setting nearest to it. The buffer then holds
 24 KB, and the field widths of section 5 stay as they are.
 
 4 Pipelines

@@ -1,0 +1,14 @@
+# ============================================================================
+# eco.tcl : erb top-level late-kit ECO settings
+# ============================================================================
+
+# Replacement of each banned cell, on the same pins. The top's synthesis and
+# repairs leave the banned cells out already, so none is expected here; the
+# top's ECO repairs against the late RC and the bank's new timing views.
+set eco_replacements {
+  sg13g2_inv_1          sg13g2_inv_2
+  sg13g2_buf_1          sg13g2_buf_2
+  sg13g2_dlygate4sd1_1  sg13g2_buf_2
+  sg13g2_dlygate4sd2_1  sg13g2_buf_2
+  sg13g2_dlygate4sd3_1  sg13g2_buf_2
+}
