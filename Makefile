@@ -350,7 +350,7 @@ views-eco: $(eco_views)
 # ----------------------------------------------------------------------------
 # The scan chains and the floorplan targets are those of the signed-off
 # build, since the ECO moves no flop from its chain and no pin.
-banned-cells: $(BUILD)/late_kit/banned_cells.txt $(ECO)/erb_bank/final.odb $(ECO)/erb/final.odb
+banned-cells: $(LATE_KIT)/banned_cells.txt $(ECO)/erb_bank/final.odb $(ECO)/erb/final.odb
 	$(PYTHON) scripts/banned_cells.py --banned $(LATE_KIT)/banned_cells.txt \
 	  --before erb_bank=$(BUILD)/erb_bank/final.v --before erb=$(BUILD)/erb/final.v \
 	  --after erb_bank=$(ECO)/erb_bank/final.v --after erb=$(ECO)/erb/final.v
@@ -405,8 +405,9 @@ project-checks-eco:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS with their hand-off views, the sign-off command on the
-# bank and then on the top, and the project's own checks. Every step runs,
-# and the target fails when any of them failed.
+# bank and then on the top, and the project's own checks, then the same
+# after the late-kit ECO. Every step runs, and the target fails when any of
+# them failed.
 SIGNOFF_JOBS ?= 4
 
 signoff:
@@ -520,6 +521,8 @@ ci:
 	$(SIGNOFF) run signoff/erb_bank.toml --only lock,design,bench -j 4 --out $(CI_OUT)/erb_bank
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-cases
+	$(MAKE) late-kit-cases
+	$(MAKE) banned-cells-cases
 	$(SIGNOFF) run signoff/erb_bank.toml --early $(BUILD)/erb_bank/place.odb --out $(CI_OUT)/erb_bank.early
 	$(MAKE) synth-erb
 	$(SIGNOFF) run signoff/erb.toml --early $(BUILD)/erb/synth.v --out $(CI_OUT)/erb.early

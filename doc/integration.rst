@@ -9,42 +9,53 @@ Egress Reassembly Buffer Integration Notes
 1 Block
 =======
 
-The ERB is delivered as the top level ``erb``, a 3:2 hard block with four copies of the hardened
-bank ``erb_bank`` inside it. The link PCS is placed beside the west edge, the egress traffic manager
-lies across the die to the east, and the register port, clocks, resets and scan enter on the south
-edge. TopMetal2 is left to chip power, which joins the block's straps as the specification's section
-10 describes. The ports and registers are specified in :doc:`interface` and the block's sizes in
-:doc:`spec`.
+The ERB is delivered as the top level ``erb``, a hard block of 3,595.2 x 2,396.5 um with four copies
+of the hardened bank ``erb_bank`` inside it. The link PCS is placed beside the west edge, the egress
+traffic manager lies across the die to the east, and the register port, clocks, resets and scan
+enter on the south edge. Both levels are routed to GDS, and their views are handed over twice, from
+the signed-off databases and again after the late-kit ECO. The ports and registers are specified in
+:doc:`interface` and the block's sizes in :doc:`spec`.
 
 2 Ports and Edges
 =================
 
-The ports are placed by interface on the edges of the following table.
+The ports are placed by interface on the edges of the following table, which also gives the number
+of pins on each edge.
 
-======  ====================================================  ====================================
-Edge    Ports                                                 Partner
-======  ====================================================  ====================================
-west    ``fabN_valid``, ``fabN_first``, ``fabN_data``,        link PCS, adjacent
+======  ====================================================  ====  ================================
+Edge    Ports                                                 Pins  Partner
+======  ====================================================  ====  ================================
+west    ``fabN_valid``, ``fabN_first``, ``fabN_data``,        140   link PCS, adjacent
         ``fabN_credit``, each link beside its receive port
 
-east    ``eg_tvalid``, ``eg_tready``, ``eg_tdata``,           egress traffic manager, across the
-        ``eg_tkeep``, ``eg_tlast``, ``eg_tuser``              die
+east    ``eg_tvalid``, ``eg_tready``, ``eg_tdata``,           155   egress traffic manager, across
+        ``eg_tkeep``, ``eg_tlast``, ``eg_tuser``                    the die
 
-south   ``apb_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,  register bus, clock and reset
-        ``scan_en``, ``test_mode``, ``scan_in``,              sources, tester
+south   ``apb_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,  111   register bus, clock and reset
+        ``scan_en``, ``test_mode``, ``scan_in``,                    sources, tester
         ``scan_out``
-======  ====================================================  ====================================
+======  ====================================================  ====  ================================
 
-Every functional output leaves from a register, and every budget of :doc:`interface`, section 2, is
+The west and east pins are on Metal3 and Metal5, and the south pins on Metal2. Every
+functional output leaves from a register, and the budgets of :doc:`interface`, section 2, are
 counted at the block's pins. The partners own the rest of each cycle.
 
 3 Clocks and Resets
 ===================
 
 The core clock ``clk`` and the register clock ``pclk`` come from unrelated sources, and the block
-needs no phase relation between them. Their periods in each mode are given in the specification,
-section 8.1. Both must run while either reset is asserted. The resets are asserted asynchronously
-and may come from any source. Their minimum lengths are given in the specification, section 8.4.
+needs no phase relation between them. Their periods in each mode are given in the following table.
+
+======  ===================  ==========  ==========
+Mode    scan_en, test_mode   clk         pclk
+======  ===================  ==========  ==========
+func    0                    8.333 ns    20 ns
+shift   1                    40 ns       40 ns
+======  ===================  ==========  ==========
+
+Both clocks must run while either reset is asserted. The resets are asserted asynchronously, may
+come from any source and are released through a synchronizer inside the block. Their minimum
+lengths are given in the specification, section 8.4.
 
 A core reset empties the buffer and restarts the credits from zero, so the partners of the core
 domain must be restarted with ``rst_n``, as the following table gives. The register bus master is
@@ -87,12 +98,36 @@ shift   erb_bank   clk at the shift period       scan ports against clk
 ======  =========  ============================  ==================================================
 
 Paths between ``clk`` and ``pclk`` end on the first stage of an ``erb_sync`` or on a handshake data
-register that the request holds still. They are bounded by a maximum delay of one ``clk`` period
-instead of being cut, and every timing exception carries its reason in the constraint file. The top
-is timed with the bank's timing view, and a flat timing run across both levels checks that the
-shares of each boundary cycle add up.
+register that the request holds still. They are bounded by a maximum delay of 8 ns, under one
+``clk`` period, instead of being cut, and each timing exception carries its reason in the
+constraint file. The top is timed with the bank's timing views, and a flat timing run across both
+levels checks that the shares of each boundary cycle add up.
 
-5 Hardened Bank
+5 Power and Layers
+==================
+
+The block's supply pins are TopMetal2 straps that run east to west over the whole die, as the
+following table gives. TopMetal2 is chip power, and the chip's grid joins these straps.
+
+=========  ======  ======  ========  ==============================================
+Net        Straps  Width   Pitch     Extent
+=========  ======  ======  ========  ==============================================
+VDD        47      6 um    50.4 um   1.92 to 3,593.28 um from the west edge
+VSS        47      6 um    50.4 um   the same, 25.2 um from the VDD straps
+=========  ======  ======  ========  ==============================================
+
+The static IR drop inside the block is limited to 3% per rail, shared as 1.5% in the bank, measured
+from its TopMetal1 pins, and 1.5% at the top, measured from its TopMetal2 pins to the bank pins and
+to its own cells, because the drops of the two levels add. The drop of the chip's grid up to the
+TopMetal2 straps is not part of that 3% and adds to it, so the chip's grid must stay within the
+share that the chip's budget gives it.
+
+The block uses every routing layer over its outline. Its abstract obstructs Metal1 to TopMetal1
+over the whole outline and leaves TopMetal2 open between the straps, but the GDS holds the block's
+metal fill there. Chip signals must not be routed over the block on any layer, and the chip's
+TopMetal2 fill must be kept off the outline, because it would crowd the block's fill.
+
+6 Hardened Bank
 ===============
 
 The bank ``erb_bank`` is hardened once and placed four times as ``u_bank0`` to ``u_bank3``, stacked
@@ -112,42 +147,193 @@ south edge, middle  ``clk``, ``rst_n``, ``scan_en``,                clock tree a
                     ``test_mode``, ``scan_in[1:0]``,
                     ``scan_out[1:0]``
 
-TopMetal1 straps    supply                                          TopMetal2 chip power
+TopMetal1 straps    supply                                          TopMetal2 of the top
 ==================  ==============================================  ================================
 
 The bank's ``rst_n`` is the top's synchronized core reset, which the bank synchronizes again. Its
 scan chains are ``scan_in[2b+1:2b]`` of the top for bank b. Each copy is simulated as its RTL in the
 top's testbench.
 
-6 Hand-off Views
+The bank's abstract (``erb_bank.lef``) is summarized in the following table. Distances along the
+west and east edges count from the south edge, and along the south edge from the west edge.
+
+=============  =====================================================================================
+Item           Content
+=============  =====================================================================================
+Size           2,769.12 x 529.2 um, class BLOCK
+
+West edge      186 pins, ``wr_`` (138), ``lk_`` (23), ``al_`` (17) and ``dr_`` (8), 93 on Metal3 and
+               93 on Metal5, from 9.98 to 243.28 um
+
+East edge      171 pins, ``rd_`` (139), ``np_`` (24) and ``fr_`` (8), 85 on Metal3 and 86 on
+               Metal5, from 9.98 to 225.64 um
+
+South edge     8 pins on Metal2, from 1,370.3 to 1,404.1 um
+
+Signal pins    365 (202 inputs, 163 outputs), each 0.2 um wide and 0.8 um deep
+
+Supply pins    54 VDD and 55 VSS straps on TopMetal1, 4 um wide, running north to south, each net at
+               a 50.4 um pitch and the two nets 25.2 um apart
+
+Obstructions   Metal1 to Metal5 over the whole outline up to 525.64 um, where the bank's shapes end,
+               and none on TopMetal1
+=============  =====================================================================================
+
+The west and east pins stand beside the logic band under the SRAM row, so no wire crosses an SRAM.
+Between two straps 21.2 um of TopMetal1 is left open, where the top routes north and south across
+the banks. The abstract after the ECO has the same outline, pins and pin order.
+
+7 Hand-off Views
 ================
 
-The hand-off views are built from the routed databases of both levels (``erb_bank`` and ``erb``),
-once before the ECO and once after it, and are listed in the following table. ``make views``
-builds them into ``build/handoff/erb_bank`` and ``build/handoff/erb``. The bank's views are written
-from its final database with propagated clocks, one corner in each session, so every arc carries
-the bank's own insertion delay (3.34 ns at slow, 1.48 ns at fast). The top's floorplan and clock
-tree read the bank's LEF, Liberty and mean clock latency. The top is not routed yet, so its views
-cannot be built today.
+The hand-off views are built from the final databases of both levels, once before the late-kit ECO
+and once after it. ``make views`` writes the first set into ``build/handoff/erb_bank`` and
+``build/handoff/erb``, and ``make views-eco`` writes the second into ``build/handoff_eco/erb_bank``
+and ``build/handoff_eco/erb``. Each folder holds the files of the following table, where
+``<level>`` is ``erb_bank`` or ``erb``.
 
-==========  ====================================================================================
-View        Content
-==========  ====================================================================================
-GDS         final layout
+==========  ==========================  ============================================================
+View        Files                       Content
+==========  ==========================  ============================================================
+GDS         ``<level>.gds``             final layout with metal fill, the top with the bank's layout
+                                        in its four places
 
-LEF         abstract with pins, obstructions and supply pins
+LEF         ``<level>.lef``             abstract with pins, supply pins and obstructions, the bank's
+                                        being the partition abstract of section 6
 
-Liberty     timing view at the slow, typical and fast corners
+Liberty     ``<level>_slow.lib``,       timing view at the slow, typical and fast corners
+            ``<level>_typ.lib``,
+            ``<level>_fast.lib``
 
-Netlist     final Verilog netlist
+Netlist     ``<level>.v``               final Verilog netlist without filler cells
 
-SPEF        extracted parasitics with the kit's nominal rules, and for each corner the same
-            extraction scaled to the kit's maximum (slow) or minimum (fast) rule set, with the
-            late kit's rules after the ECO
+SPEF        ``<level>.spef``,           nominal extraction, and the same extraction scaled for the
+            ``<level>_slow.spef``,      slow and fast corners by the factors of the specification,
+            ``<level>_fast.spef``       section 12.2
 
-SDC         constraints of the func and shift modes, written with the port delays resolved
-==========  ====================================================================================
+SDC         ``<level>_func.sdc``,       constraints of each mode, written with the port delays
+            ``<level>_shift.sdc``       resolved
+==========  ==========================  ============================================================
 
-The views after the ECO are held to the same targets as those before it, and they contain none of
-the cells that the late kit bans. The top's views after the ECO are built against the bank's views
-after the ECO.
+Each Liberty view is written in a session that loads its corner alone, from that corner's
+extraction, and the typical view from the nominal one. The clocks are propagated, so each arc
+carries the level's own insertion delay. The views before the ECO are extracted with the kit's
+rules and those after it with the late kit's. The top's floorplan, clock tree and timing read the
+bank's LEF and Liberty, and the top's views after the ECO are built on the bank's views after the
+ECO.
+
+8 Late-Kit ECO
+==============
+
+8.1 Late Kit
+------------
+
+The late kit is derived from the installed one by ``make late-kit`` (``flow/lib/late_kit.py``) into
+``build/late_kit``. Its files are given in the following table. The platform files stand in a flow
+home under ``build/late_kit/flow``, whose IHP platform links the other files to the installed ones,
+and the ECO runs with that flow home.
+
+==================================  ==================================================================
+File                                Change from the installed kit
+==================================  ==================================================================
+``setRC.tcl``                       capacitance of Metal1 to Metal5 and of the signal and clock
+                                    wires times 1.1
+
+``IHP_rcx_patterns.rules``          coupling and fringe capacitance of Metal1 to Metal5 times 1.1,
+                                    the same file under the name ``rcx_patterns.rules``
+
+``sg13g2_stdcell_*.lib``            slow, typical and fast copies that mark the five banned cells
+                                    ``dont_use``
+
+``banned_cells.txt``                the banned cells, one a line, beside the flow home
+==================================  ==================================================================
+
+The script refuses a kit file that it cannot parse in full, and it writes the figures before and
+after to ``summary.txt``.
+
+8.2 Stages
+----------
+
+Each level's ECO starts from its signed-off final database and runs in ``build/eco/<level>``, the
+bank first (``make eco-erb_bank``) and then the top (``make eco-erb``). The stages run on the late
+kit and are given in the following table.
+
+=======  ====================================  ===================================================
+Stage    Scripts                               Work
+=======  ====================================  ===================================================
+eco      ``flow/lib/eco.tcl``,                 metal fill and filler removed, each banned cell
+         ``flow/<level>/eco.tcl``              replaced in place on the same pins, swapped cells
+                                               legalized with all other cells locked, their nets
+                                               routed again, antenna rounds, filler
+
+fix      ``flow/lib/fix.tcl``                  post-route repair of capacitance, slew, setup and
+                                               hold on the late extraction with allowed cells
+                                               only, touched nets routed again, antenna rounds
+
+final    ``flow/lib/finish.tcl``               metal fill, final database, netlist and SPEF with
+                                               the late rules
+
+gds      ``flow/lib/gds.sh``                   GDS
+
+views    ``flow/lib/views.tcl``,               Liberty, LEF and SDC for the hand-off
+         ``flow/lib/sdc.tcl``
+=======  ====================================  ===================================================
+
+The ``eco`` stage writes its swaps to ``eco_summary.txt``. It fails, and keeps its database as
+``eco_failed.odb``, when a banned cell, an antenna or a router fault is left. The top's ECO reads
+the bank's LEF and Liberty after the bank's ECO and is repaired against them. The RTL, constraints
+and flow scripts of the signed-off design are not changed by the ECO, so make still rebuilds the
+databases before it.
+
+8.3 What the ECO Changes
+------------------------
+
+Each banned cell is replaced by the next allowed size on the same pins. The replacements, and the
+banned cells in the final netlists before the ECO (runs S19 and F13), are given in the following
+table.
+
+========================  ================  ========  ======
+Banned cell               Replacement       erb_bank  erb
+========================  ================  ========  ======
+``sg13g2_dlygate4sd1_1``  ``sg13g2_buf_2``  0         0
+``sg13g2_dlygate4sd2_1``  ``sg13g2_buf_2``  0         0
+``sg13g2_dlygate4sd3_1``  ``sg13g2_buf_2``  231       0
+``sg13g2_inv_1``          ``sg13g2_inv_2``  886       0
+``sg13g2_buf_1``          ``sg13g2_buf_2``  1,644     0
+========================  ================  ========  ======
+
+An inverter or buffer keeps its function with a stronger drive. A delay gate becomes a buffer, and
+the hold that it gave is restored by the repair stage with allowed buffers. The top leaves the five
+cells out of its synthesis and of all repairs, so its ``eco`` stage replaces no cell and keeps
+its wires, and the top changes only where its repair against the late extraction and the bank's new
+views needs it.
+
+For the chip, the outline, ports, pins, pin order and logic of both levels stay as they were. The
+GDS, netlists, timing views, SPEF and resolved SDC change. The figures after the ECO are recorded
+in ``runs/runs.rst`` and in the README's table of targets.
+
+8.4 Sign-off
+------------
+
+Each level has a sign-off configuration before and after the ECO, as the following table gives.
+Both configurations of a level include the same limits (``signoff/<level>.limits.toml``).
+
+=============================  ========  ==================================  =====================
+Configuration                  Level     Database                            Extraction rules
+=============================  ========  ==================================  =====================
+``signoff/erb_bank.toml``      erb_bank  ``build/erb_bank/final.odb``        kit
+
+``signoff/erb.toml``           erb       ``build/erb/final.odb``, with the   kit
+                                         bank's views
+
+``signoff/erb_bank_eco.toml``  erb_bank  ``build/eco/erb_bank/final.odb``    late kit, all corners
+
+``signoff/erb_eco.toml``       erb       ``build/eco/erb/final.odb``, with   late kit, all corners
+                                         the bank's views and sign-off
+                                         report after its ECO
+=============================  ========  ==================================  =====================
+
+The configurations after the ECO hold a ``[frozen]`` table, which takes the final database before
+the ECO as the start and keeps ports, pins, pin order, outline and logic. ``make signoff`` builds
+both sets of views, runs the four configurations and the project's checks, among them ``make
+banned-cells``, which fails when a banned cell is left at either level.

@@ -1341,12 +1341,90 @@ The delay cells are ``sg13g2_dlygate4sd3_1``, which the late kit bans.
 13 Late Kit and ECO
 ===================
 
-Once the block signs off, the late kit is derived by script from the installed one. It bans
-``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_inv_1`` and
-``sg13g2_buf_1``, and scales the capacitance of Metal1 to Metal5 by 1.1 in the flow's layer RC and
-in the extraction rules. The ECO replaces banned cells and repairs timing on each signed-off routed
-database, the bank first and then the top with the bank's new views, against the same targets.
+13.1 Derived Kit
+----------------
 
-The top already leaves the five cells out of its synthesis and of every repair, so that its hold is
-met with buffers and its ECO has no cell to replace. The bank was signed off before that choice and
-holds 231 delay cells and its synthesized drive-1 cells, which its ECO replaces.
+Once the block signs off, the late kit is derived by ``flow/lib/late_kit.py`` from the installed
+one into ``build/late_kit``, and nothing of it is committed. It bans ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_inv_1`` and ``sg13g2_buf_1``, which
+are found by query in the slow Liberty view, and it raises the capacitance of Metal1 to Metal5 by
+10%. The script writes a flow home whose IHP platform links every installed file except three. The
+layer RC (``setRC.tcl``) scales the capacitance of Metal1 to Metal5 and both wire averages by 1.1.
+The OpenRCX rules scale the coupling and fringe columns of every Metal1 to Metal5 capacitance table
+by 1.1 and keep the resistance tables, and they are derived from ``IHP_rcx_patterns.rules``, which
+sign-off extracts with. The standard-cell Liberty copies mark the banned cells ``dont_use``, so that
+no repair of the flow can choose them. TopMetal1, TopMetal2 and every resistance stay as installed.
+The script fails when a layer, a table or a banned cell is missing, and the case
+``tests/cases/late_kit_missing_layer.sh`` shows it refusing a kit without Metal3 in its layer RC
+and one without the Metal4 UNDER table in its rules.
+
+A few figures before and after the derivation are given in the following table. The extracted net
+is the longest signal net of the bank's signed-off database (``net191``, 2,129 um, mostly on
+Metal5), extracted with each set of rules.
+
+========================================  ============  ============  =====
+Figure                                    Installed     Late          Ratio
+========================================  ============  ============  =====
+Metal2 capacitance, layer RC (pF/um)      1.69121e-04   1.86033e-04   1.100
+Metal5 capacitance, layer RC (pF/um)      8.57431e-05   9.43174e-05   1.100
+Signal wire average, layer RC (pF/um)     1.73072e-04   1.90379e-04   1.100
+Metal2 over Metal1 fringe at 0.42 um      8.77992e-05   9.65791e-05   1.100
+``net191`` wire capacitance (fF)          268.59        295.45        1.100
+``net191`` with its pins (fF)             271.22        298.08        1.099
+All bank nets, wire capacitance (fF)      212,025.6     233,228.4     1.100
+========================================  ============  ============  =====
+
+13.2 ECO Stages
+---------------
+
+The ECO is a scripted stage on each level's signed-off final database, so the RTL, constraints and
+scripts of the signed-off design stay as they are and make still rebuilds that database. Each level
+builds in ``build/eco/<level>`` with the flow home of the late kit, the bank first, since the top is
+repaired against the bank's views after its ECO. The stages are these:
+
+* ``eco`` (``flow/lib/eco.tcl`` with the level's ``flow/<level>/eco.tcl``) removes the metal fill
+  and the filler, replaces every banned cell in place on the same pins, legalizes the replaced cells
+  with every other cell locked, routes their nets again and repairs antennas,
+* ``fix``, the flow's post-route repair of section 12.4, measures on the late extraction and repairs
+  capacitance, slew, setup and hold with allowed cells only,
+* ``finish``, ``gds`` and the views, as before the ECO, with the late rules.
+
+An inverter or buffer is replaced by the next size (``sg13g2_inv_2``, ``sg13g2_buf_2``). A delay
+gate is replaced by ``sg13g2_buf_2``, and the hold that it gave is restored by the repair with
+allowed buffers, as much as the late extraction asks for. The SRAM inputs need no delay cell after
+the ECO either, because their hold is met by the early SRAM clock of section 4.4. The top leaves the
+five cells out of its synthesis and of every repair, so its ``eco`` stage replaces nothing and
+keeps its wires. The bank was signed off before that choice and holds 231 delay gates, 886
+``sg13g2_inv_1`` and 1,644 ``sg13g2_buf_1``.
+
+13.3 Margin Before the ECO
+--------------------------
+
+Before the ECO, both signed-off databases were timed once with the late kit's RC and extraction
+(run M1), the top with the bank's views from before the ECO. The worst slacks are given in the
+following table, against the same measurement with the installed kit.
+
+=========  ======  ======  ==============  ==============  ====================================
+Level      Mode    Check   Installed kit   Late kit        Worst path with the late kit
+=========  ======  ======  ==============  ==============  ====================================
+erb_bank   func    setup   +0.330 ns       -0.125 ns       link memory read, ``read_cell`` to
+                                                           ``np_next``
+
+erb_bank   func    hold    +0.038 ns       +0.043 ns       fast corner
+
+erb_bank   shift   hold    +0.038 ns       +0.043 ns       fast corner
+
+erb        func    setup   +0.200 ns       -0.124 ns       append arbiter ``rr_q`` to the
+                                                           completion write ``cq_wr_entry``
+
+erb        shift   setup   +0.884 ns       +0.435 ns       slow corner
+
+erb        func    hold    +0.051 ns       +0.041 ns       fast corner
+
+erb        shift   hold    +0.051 ns       +0.041 ns       fast corner
+=========  ======  ======  ==============  ==============  ====================================
+
+The late RC costs about 0.45 ns of setup at slow in both levels, on paths with long Metal2 to
+Metal5 wires and drive-1 cells, and leaves hold nearly unchanged. Three endpoints of the bank and
+one of the top miss, so the repair work of the ECO is small. The top's installed-kit figures are
+those of its post-route repair (run F13).
