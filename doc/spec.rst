@@ -1307,9 +1307,10 @@ than the one that the top alone picks (run F9). The fabric, ready and scan input
 margin of 0.22 ns, and the rest 0.12 ns, because every buffer on ``rst_n`` also delays its bounded
 path into the banks in shift mode. The top also runs the stage in up to
 three rounds while a slack is missed, each on the extraction of the last, so that the wires of the
-last round's new cells are measured rather than estimated. A pin over its capacitance or slew limit
-at slow also starts another round. A later round repairs setup only where the last extraction
-missed it. A round is dropped, and the round before it stands, when it leaves a router or antenna
+last round's new cells are measured rather than estimated. A pin over its capacitance, slew or
+fanout limit at slow also starts another round. A later round repairs setup only where the last
+extraction missed it, or where its own capacitance, slew and fanout repairs leave a negative slack on
+the estimates, since a fanout repair can lengthen a path that met timing (run E2). A round is dropped, and the round before it stands, when it leaves a router or antenna
 fault or a larger summed miss, which adds up the negative worst slacks of the eight groups of mode,
 corner and check. Each group is a miss that sign-off fails on its own, so a round that gains in one
 group and loses a few picoseconds in another must stand. With the worst slack of all groups as the

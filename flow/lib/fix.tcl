@@ -58,7 +58,7 @@ proc logged_slacks {tag mode} {
   return [lindex $found 1]
 }
 
-# Pins over their capacitance or slew limit at slow in a measuring session
+# Pins over their capacitance, slew or fanout limit at slow in a measuring session
 proc logged_electrical {tag mode} {
   set log $::out/fix_${tag}_$mode.log
   set channel [open $log]
@@ -154,7 +154,7 @@ if {[info exists ::env(MEASURE_DB)]} {
   }
   close $channel
   sta::redirect_string_begin
-  report_check_types -max_capacitance -max_slew -violators -corner slow -digits 3
+  report_check_types -max_capacitance -max_slew -max_fanout -violators -corner slow -digits 3
   set text [sta::redirect_string_end]
   puts "electrical [regexp -all {VIOLATED} $text]"
   puts "slacks {[worst_slacks]}"
@@ -261,10 +261,15 @@ if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
 est::set_parasitics_src placement
 repair_design -cap_margin 10 -slew_margin 10
 
-# A later round repairs setup only where the last extraction missed it,
-# because each setup repair reroutes hundreds of nets on estimates (round 2
-# of run F7 fell from -0.045 to -0.914 ns).
-if {$round == 1 || [dict get $before func slow setup] < 0.0} {
+# A later round repairs setup only where the last extraction missed it, or
+# where its own electrical repairs cost it, because each setup repair
+# reroutes hundreds of nets on estimates (round 2 of run F7 fell from -0.045
+# to -0.914 ns). Without the second condition, round 2 of run E2 buffered a
+# fanout of 13 on a receive port's header flag and went from +0.219 to
+# -0.233 ns unrepaired.
+set setup_after_design [sta::worst_slack -max]
+puts "setup after the electrical repair: [format %.3f $setup_after_design] ns"
+if {$round == 1 || [dict get $before func slow setup] < 0.0 || $setup_after_design < 0.0} {
   repair_on_extraction setup
 }
 repair_on_extraction hold
@@ -448,7 +453,7 @@ puts $channel [format "%-26s %8d" "nets routed again" $rewired]
 puts $channel [format "%-26s %8d" "antenna rounds" $rounds]
 puts $channel [format "%-26s %8d" "antenna nets" $antenna_nets]
 puts $channel [format "%-26s %8d" "router violations" $violations]
-puts $channel [format "%-26s %8d" "pins over cap or slew" $over]
+puts $channel [format "%-26s %8d" "pins over cap, slew, fanout" $over]
 puts $channel [format "%-26s %8d" "run time s" [expr {[clock seconds] - $start}]]
 close $channel
 file copy -force $out/fix_summary.txt $out/fix_summary_round$round.txt
@@ -493,7 +498,7 @@ if {$antenna_nets > 0 || $violations > 0} {
   utl::error FLW 131 "the repair left antenna or router faults (see $out/fix_summary.txt)"
 }
 if {$worst < 0.0 || $over > 0} {
-  utl::warn FLW 132 "round $round of the repair left a slack of [format %.3f $worst] ns and $over pins over their capacitance or slew limit (see $out/fix_summary.txt)"
+  utl::warn FLW 132 "round $round of the repair left a slack of [format %.3f $worst] ns and $over pins over their capacitance, slew or fanout limit (see $out/fix_summary.txt)"
   set rounds_wanted [expr {[info exists fix_rounds] ? $fix_rounds : 1}]
   if {$round < $rounds_wanted} {
     set ::env(FIX_ROUND) [expr {$round + 1}]
