@@ -539,12 +539,13 @@ model:
 # Layout picture for README (committed with its generator)
 # ----------------------------------------------------------------------------
 PICTURE_STAGE ?= place
+PICTURE_DIR   ?= $(BUILD)
 
-picture: $(BUILD)/erb/$(PICTURE_STAGE).odb $(BUILD)/erb_bank/$(PICTURE_STAGE).odb
-	DB=$(BUILD)/erb_bank/$(PICTURE_STAGE).odb TXT=$(BUILD)/erb_bank/picture.txt \
-	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/picture_dump.tcl > $(BUILD)/erb_bank/picture.log 2>&1
-	DB=$(BUILD)/erb/$(PICTURE_STAGE).odb TXT=$(BUILD)/erb/picture.txt BANK_LEF=$(BUILD)/erb_bank/erb_bank.lef \
-	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/picture_dump.tcl > $(BUILD)/erb/picture.log 2>&1
-	$(PYTHON_EXE) scripts/picture.py $(BUILD)/erb/picture.txt $(BUILD)/erb_bank/picture.txt doc/img/erb_place.png 900
+picture: $(PICTURE_DIR)/erb/$(PICTURE_STAGE).odb $(PICTURE_DIR)/erb_bank/$(PICTURE_STAGE).odb
+	DB=$(PICTURE_DIR)/erb_bank/$(PICTURE_STAGE).odb TXT=$(PICTURE_DIR)/erb_bank/picture.txt \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/picture_dump.tcl > $(PICTURE_DIR)/erb_bank/picture.log 2>&1
+	DB=$(PICTURE_DIR)/erb/$(PICTURE_STAGE).odb TXT=$(PICTURE_DIR)/erb/picture.txt BANK_LEF=$(PICTURE_DIR)/erb_bank/erb_bank.lef \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/picture_dump.tcl > $(PICTURE_DIR)/erb/picture.log 2>&1
+	$(PYTHON_EXE) scripts/picture.py $(PICTURE_DIR)/erb/picture.txt $(PICTURE_DIR)/erb_bank/picture.txt doc/img/erb_place.png 900
 
 .PHONY: picture

@@ -75,19 +75,21 @@ R6   Cells seq 5 on link 0 and seq 6 on  serious   The fabric carries each      
 
 R7   The SRAM input hold of 0.85 to      serious   Each SRAM clock pin is reached  Setup and hold slack at slow
      1.04 ns at slow was taken for                 at least 0.8 ns (slow) and      and fast on erb_bank and erb,
-     setup, so a flip-flop beside a                0.35 ns (fast) ahead of the     before and after the ECO, with
-     macro is 0.7 ns short on about 50             registers that drive and        no delay cell on an SRAM
-     pins of every macro. After the ECO            capture it, which also raises   input. Open until those runs
-     each pin would need 7 to 8                    the read margin to about 1.6    exist.
-     sg13g2_buf_2, since the late kit              ns.
-     bans the delay cells.
+     setup, so a flip-flop beside a                0.35 ns (fast) ahead of the     before the ECO (runs S21 and
+     macro is 0.7 ns short on about 50             registers that drive and        S22) and after it (runs S23
+     pins of every macro. After the ECO            capture it, which also raises   and S24), with no delay cell
+     each pin would need 7 to 8                    the read margin to about 1.6    at either level after it
+     sg13g2_buf_2, since the late kit              ns.                             (make banned-cells) and no
+     bans the delay cells.                                                         ECO hold buffer on an SRAM pin
+                                                                                   (run E1).
 
 R8   With banks of 2,840 x 570 um the    serious   The bank's aspect is derived    make check-floorplan reports
      die came to 8.5 mm² and the strips            so that the 3:2 die has its     the strips' utilization
-     were 37% used (the east strip                 strips at the banks' starting   against the banks', and the
-     20%), because the 3:2 outline was             utilization, and each top SRAM  die area goal is set at RTL
-     reached by padding the strips and             keeps a routing corridor        freeze.
-     not from a tight utilization.                 beside it.
+     were 37% used (the east strip                 strips at the banks' starting   against the banks' on run F14
+     20%), because the 3:2 outline was             utilization, and each top SRAM  (still under it, listed in
+     reached by padding the strips and             keeps a routing corridor        signoff/pending), and the
+     not from a tight utilization.                 beside it.                      locked die area goal passes in
+                                                                                   runs S21 and S22.
 
 R9   While a 150-cell class 1 packet is  moderate  None to the queue, whose        +test=ring_full shows that no
      walked for 600 cycles, the links              single 256x32 SRAM split by     entry is lost and that ingress
@@ -189,5 +191,7 @@ B2   A header that a port refuses,       moderate  The refused header spends its
 2 Open Items
 ============
 
-R7 stays open until routed runs of both levels give slack at both corners, before and after the ECO.
+R7 is covered by runs of both levels with slack at both corners before the ECO (runs S21 and S22,
+one clean make signoff) and after it (runs S23 and S24). The runs after the ECO were made from the
+working tree, and the release run repeats them from a clean checkout.
 No requirement was eased, and the queue size of R9 stands as the requirements give it.

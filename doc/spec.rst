@@ -1143,7 +1143,7 @@ Figure                                   Slow        Fast        Run
 Root pads                                16                      C6
 Banks' registers behind the top          0.09 ns     0.16 ns     C6
 SRAM clock pins ahead, branch at root    4.29 ns     1.93 ns     C6
-SRAM clock pins ahead, branch after pads 1.60 ns     0.80 ns     C6
+SRAM clock pins ahead, after the pads    1.60 ns     0.80 ns     C6
 Floor of that offset                     0.8 ns      0.35 ns     section 4.4
 =======================================  ==========  ==========  ==========
 
@@ -1429,3 +1429,24 @@ The late RC costs about 0.45 ns of setup at slow in both levels, on paths with l
 Metal5 wires and drive-1 cells, and leaves hold nearly unchanged. Three endpoints of the bank and
 one of the top miss, so the repair work of the ECO is small. The top's installed-kit figures are
 those of its post-route repair (run F13).
+
+13.4 Results
+------------
+
+The ECO of both levels is given in the following table, from the runs named in each column. The
+bank replaced its 2,761 banned cells, and both levels met timing again on the late extraction
+with at most a few hundred cells changed by the repair. The bank's abstract is unchanged, so the top's floorplan and pins
+stay as they are.
+
+==============================  ============  ============  ============  ============
+Figure                          Bank before   Bank after    Top before    Top after
+==============================  ============  ============  ============  ============
+Run                             S21           E1, S23       F14, S22      E3, S24
+Banned cells                    2,761         0             0             0
+Setup, func, slow (ns)          +0.376        +0.264        +0.269        +0.260
+Hold, fast (ns)                 +0.039        +0.046        +0.051        +0.041
+Cells added by the ECO                        37                          102
+Cells resized by the ECO                      2,762                       49
+Nets rerouted by the ECO                      5,293                       804
+Power (mW)                      11.18         11.47         126.9         129.3
+==============================  ============  ============  ============  ============

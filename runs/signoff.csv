@@ -2,19 +2,19 @@ name,figure,value
 erb,bench_append_latency,7
 erb,bench_egress_words_per_cycle,1
 erb,bench_ingress_words_per_cycle,1
-erb,cell_area_um2,818035
+erb,cell_area_um2,822116
 erb,core_area_um2,8.57962e+06
 erb,die_area_um2,8.61597e+06
 erb,excepted_endpoints,468
 erb,exceptions,18
-erb,hold_slack_ns,0.050921
+erb,hold_slack_ns,0.05105
 erb,max_delays_ns,40.333
 erb,period_ns,8.333
-erb,power_mw,126.575
-erb,setup_slack_ns,0.125736
+erb,power_mw,126.916
+erb,setup_slack_ns,0.269251
 erb,synth_cells,42980
 erb,timed_endpoints,32044
-erb,wire_length_um,3.77378e+06
+erb,wire_length_um,3.76643e+06
 erb_bank,bench_append_latency,7
 erb_bank,bench_egress_words_per_cycle,1
 erb_bank,bench_ingress_words_per_cycle,1
@@ -47,3 +47,19 @@ erb_bank_eco,setup_slack_ns,0.263601
 erb_bank_eco,synth_cells,8057
 erb_bank_eco,timed_endpoints,11195
 erb_bank_eco,wire_length_um,1.33631e+06
+erb_eco,bench_append_latency,7
+erb_eco,bench_egress_words_per_cycle,1
+erb_eco,bench_ingress_words_per_cycle,1
+erb_eco,cell_area_um2,824467
+erb_eco,core_area_um2,8.57962e+06
+erb_eco,die_area_um2,8.61597e+06
+erb_eco,excepted_endpoints,468
+erb_eco,exceptions,18
+erb_eco,hold_slack_ns,0.040712
+erb_eco,max_delays_ns,40.333
+erb_eco,period_ns,8.333
+erb_eco,power_mw,129.254
+erb_eco,setup_slack_ns,0.260065
+erb_eco,synth_cells,42980
+erb_eco,timed_endpoints,32044
+erb_eco,wire_length_um,3.75845e+06
