@@ -19,45 +19,45 @@ other cells and filler grey. `make picture PICTURE_DIR=build/eco PICTURE_STAGE=f
 
 The design is **not signed off**, because one target, the strips' starting utilization, is missed
 after three floorplans and stays listed in `signoff/pending`; the ECO and the hand-off go on from
-the best routed databases. Everything else is met before the ECO at commit `5c274db`, and RTL
-freeze is declared at commit `9efcb1d`. `make signoff THREADS=8 SIGNOFF_JOBS=2` on a clean checkout
-of `5c274db` built both levels from synthesis to GDS and views, `signoff run` gave **SIGNOFF PASS**
-for the bank (run S21, 29 checks) and for the top (run S22, 30 checks), both with the locked
-outline, and the project's checks passed the scan shift through all fourteen chains, the
-four-state check and flat timing in both modes at slow and fast. The floorplan check fails only the
-strips. The databases of that run are the starting point of the ECO.
+the best routed databases. Every other target is met before and after the late-kit ECO, and RTL
+freeze is declared at commit `9efcb1d`.
 
-After the ECO both levels give SIGNOFF PASS again, and every target but the same strip row is met.
-The late kit is derived by `make late-kit`, and `make eco-erb_bank` and `make eco-erb` take it by
-ECO on the final databases of that run, with the scripts of commit `b705f79` (the bank's at
-`d99a713`). The bank's ECO (run E1) replaced its 2,761 banned cells and gave **SIGNOFF PASS** (run
-S23, 30 checks, frozen included). The top's ECO (run E3) met every slack in two repair rounds and
-gave **SIGNOFF PASS** (run S24, 31 checks, frozen and levels included). The project's checks on the
-databases after the ECO pass the banned-cell check (none at either level, against 2,761 in the
-bank and 11,044 in the top's four bank copies before), the scan shift, flat timing and the
-four-state check, and fail the same strip row. The ECO runs were made from the working tree, not
-from one `make signoff` of one clean checkout, which release 1.0 needs, so release 1.0 is not
-declared.
+`make signoff THREADS=8 SIGNOFF_JOBS=2` on a clean checkout of commit `3ac3ebc` built both levels
+from synthesis to GDS and views, took both through the late-kit ECO, and ran the sign-off command
+and the project's checks on all four databases. It gave **SIGNOFF PASS** for the bank (run S25, 29
+checks) and the top (run S26, 30 checks) before the ECO, and for the bank (run S27, 30 checks) and
+the top (run S28, 31 checks, frozen and levels included) after it. The project's checks passed the
+scan shift through all fourteen chains, flat timing in both modes at slow and fast, the four-state
+check and, after the ECO, the banned-cell check (none at either level, against 2,761 in the bank
+and 11,044 in the top's four bank copies before), and failed only the listed strip row. The ECO
+databases were built by `make eco-erb_bank` and `make eco-erb` of the same checkout in the same
+build folder beside the pre-ECO stages and sign-off, and the run was started again once after an
+interruption in the bank's repair stage (runs/runs.rst, section 2.36). Every database of this run
+is bit for bit the one of the earlier runs (the bank of S21, F14, E1 and E3), and every figure
+below equals that of runs S21 to S24.
 
-| Target | Specification | Before the ECO (commit `5c274db`) | After the ECO | State |
+`signoff run --release` gave **SIGNOFF PASS** on the bank's two configurations (runs S29 and S30).
+It has not run on the top's two configurations, so release 1.0 is not declared.
+
+| Target | Specification | Before the ECO (commit `3ac3ebc`) | After the ECO (commit `3ac3ebc`) | State |
 |---|---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (S21); top +0.269 ns (func) and +0.930 ns (shift) (S22) | bank +0.264 ns (S23); top +0.260 ns (func) and +0.411 ns (shift) (S24) | met before and after the ECO |
-| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (S21); top +0.051 ns in both modes (S22) | bank +0.046 ns (S23); top +0.041 ns in both modes (S24) | met before and after the ECO |
-| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met (S22) | met (S24) | closed |
-| Egress outputs / ready input | 4.2 ns / 4.2 ns | met (S22) | met (S24) | closed |
-| APB inputs and outputs | 8 ns | met (S22) | met (S24) | closed |
-| Flat timing of both levels | slack >= 0 | setup +0.200 ns (func, slow), hold +0.032 ns (fast), both modes pass (F14) | setup +0.184 ns (func, slow), hold +0.038 ns (fast) (E1, E3) | closed |
-| Die outline | locked: 1,466,000 um2 bank, 8,616,000 um2 top | 1,465,418 um2 (S21); 8,615,969 um2 (S22) | unchanged (frozen outline, S23 and S24) | closed |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 | bank +0.376 ns (S25); top +0.269 ns (func) and +0.930 ns (shift) (S26) | bank +0.264 ns (S27); top +0.260 ns (func) and +0.411 ns (shift) (S28) | met before and after the ECO |
+| Hold, fast corner, 50 ps | slack >= 0 | bank +0.039 ns (S25); top +0.051 ns in both modes (S26) | bank +0.046 ns (S27); top +0.041 ns in both modes (S28) | met before and after the ECO |
+| Fabric inputs / credit outputs | 3.75 ns / 3.3 ns | met (S26) | met (S28) | closed |
+| Egress outputs / ready input | 4.2 ns / 4.2 ns | met (S26) | met (S28) | closed |
+| APB inputs and outputs | 8 ns | met (S26) | met (S28) | closed |
+| Flat timing of both levels | slack >= 0 | setup +0.200 ns (func, slow), hold +0.032 ns (fast), both modes pass (make signoff of `3ac3ebc`) | setup +0.184 ns (func, slow), hold +0.038 ns (fast) (make signoff of `3ac3ebc`) | closed |
+| Die outline | locked: 1,466,000 um2 bank, 8,616,000 um2 top | 1,465,418 um2 (S25); 8,615,969 um2 (S26) | unchanged (frozen outline, S27 and S28) | closed |
 | Partition starting utilization | 56% | bank 56.1% at the floorplan | unchanged | closed |
 | Top channels between partitions | at most 30 um | 18.9 um | unchanged | closed |
-| Strips of the 3:2 die | start at the banks' utilization | 37.7% (west) and 37.8% (east) at the floorplan, 44.3% and 53.0% in the final database (F14) | 44.3% and 53.0% (E3) | open, listed |
-| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (S21); top 0.09% (1.1 mV) (S22) | bank 0.05% (S23); top 0.09% (1.1 mV) (S24) | closed |
-| Append latency | at most 7 cycles | 7 (bench `workload`, S21, S22) | RTL unchanged | closed |
+| Strips of the 3:2 die | start at the banks' utilization | 37.7% (west) and 37.8% (east) at the floorplan, 44.3% and 53.0% in the final database (S26) | 44.3% and 53.0% (S28) | open, listed |
+| Static IR drop per rail | 3% in all, 1.5% a level | bank 0.05% (S25); top 0.09% (1.1 mV) (S26) | bank 0.05% (S27); top 0.09% (1.1 mV) (S28) | closed |
+| Append latency | at most 7 cycles | 7 (bench `workload`, S25, S26) | RTL unchanged | closed |
 | Ingress | 1 word a cycle a link | 1.000 (bench `workload`) | RTL unchanged | closed |
 | Egress | 1 beat a cycle | 1.000 (bench `workload`) | RTL unchanged | closed |
-| No banned cell after the ECO | none at any level | bank 2,761, top 0 of its own | none (make banned-cells, E1 and E3) | closed |
-| Coverage | 90% lines and branches | top 99.0% and 99.2% (S22); bank 100% and 100% (S21) | top 99.0% and 99.2% (S24); bank 100% and 100% (S23) | closed |
-| Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80% (S22); bank 86.7%, 80% (S21) | top 86.7%, 80% (S24); bank 86.7%, 80% (S23) | closed |
+| No banned cell after the ECO | none at any level | bank 2,761, top 0 of its own | none (make signoff of `3ac3ebc`) | closed |
+| Coverage | 90% lines and branches | top 99.0% and 99.2% (S26); bank 100% and 100% (S25) | top 99.0% and 99.2% (S28); bank 100% and 100% (S27) | closed |
+| Mutants | 85% all, 70% control | top 86.7% (26 of 30), 80% (S26); bank 86.7%, 80% (S25) | top 86.7%, 80% (S28); bank 86.7%, 80% (S27) | closed |
 
 ## Size
 
@@ -126,15 +126,18 @@ project needs and does not contain.
   before and after the ECO). Smaller outlines with the context SRAMs in the west strip or in a lower
   band did not route. Three floorplans missed the target (runs P10, P14 and P19), and the row stays
   listed in `signoff/pending` with its best figure.
-- The repair's change of commit `b705f79` (fanout counted, setup repaired after its own electrical
-  repairs) came after the clean run of `5c274db`. By its conditions it leaves that run's rounds as
-  they were (the bank runs one round, and the top's round 2 repaired setup in any case), but no
-  clean run of the later commit has shown it. The bank's ECO (E1) ran before that change and its
-  repair stage was stamped again, not rerun, for the same reason.
 - A delay gate is replaced by `sg13g2_buf_2`, and the repair restores the hold it gave only where
   the late extraction misses it (8 hold buffers in the bank), not gate by gate.
-- Release 1.0: one `make signoff` from a clean checkout of one commit, with the ECO of both levels
-  inside it, has not run yet, nor has `signoff run --release`.
+- Antennas: the kit's antenna deck, run on the top's GDS after the ECO with a diode counted only
+  where it is joined at the layer judged (run A1), finds five gates over the cumulative ratio of
+  200. Two are bank inputs: `lk_bytes[3]` of `u_bank0` at 314.7 (its first gate is a hold buffer
+  beside the pin, with the edge diode joined only on Metal5) and `test_mode` of `u_bank3` at 253.3
+  (the scan and reset inputs get no edge diode). A context SRAM input is at 212.7, and two top-level
+  gates at 200.6 and 200.1. Sign-off's antenna check passes this GDS (S28), since it does not see a
+  gate behind the bank's abstract and passes the other three. A diode on the top's side of each bank
+  input would cover the first two and is not built.
+- Release 1.0: `signoff run --release` has not run on the top's two configurations (`erb` and
+  `erb_eco`), so the release of commit `3ac3ebc` is not declared.
 
 ## Documents
 
