@@ -36,8 +36,9 @@ interruption in the bank's repair stage (runs/runs.rst, section 2.36). Every dat
 is bit for bit the one of the earlier runs (the bank of S21, F14, E1 and E3), and every figure
 below equals that of runs S21 to S24.
 
-`signoff run --release` gave **SIGNOFF PASS** on the bank's two configurations (runs S29 and S30).
-It has not run on the top's two configurations, so release 1.0 is not declared.
+`signoff run --release` on the databases of that run gave **SIGNOFF PASS** for `erb_bank`,
+`erb_bank_eco` and `erb` (runs S29, S30 and S31). It has not run on `erb_eco`, so release 1.0 is
+not declared.
 
 | Target | Specification | Before the ECO (commit `3ac3ebc`) | After the ECO (commit `3ac3ebc`) | State |
 |---|---|---|---|---|
@@ -136,8 +137,8 @@ project needs and does not contain.
   gates at 200.6 and 200.1. Sign-off's antenna check passes this GDS (S28), since it does not see a
   gate behind the bank's abstract and passes the other three. A diode on the top's side of each bank
   input would cover the first two and is not built.
-- Release 1.0: `signoff run --release` has not run on the top's two configurations (`erb` and
-  `erb_eco`), so the release of commit `3ac3ebc` is not declared.
+- Release 1.0: `signoff run --release` has not run on `erb_eco`, so the release of commit
+  `3ac3ebc` is not declared.
 
 ## Documents
 
