@@ -37,8 +37,8 @@ is bit for bit the one of the earlier runs (the bank of S21, F14, E1 and E3), an
 below equals that of runs S21 to S24.
 
 `signoff run --release` on the databases of that run gave **SIGNOFF PASS** for `erb_bank`,
-`erb_bank_eco` and `erb` (runs S29, S30 and S31). It has not run on `erb_eco`, so release 1.0 is
-not declared.
+`erb_bank_eco`, `erb` and `erb_eco` (runs S29 to S32). Release 1.0 is commit `3ac3ebc`, with the
+strip row listed as below.
 
 | Target | Specification | Before the ECO (commit `3ac3ebc`) | After the ECO (commit `3ac3ebc`) | State |
 |---|---|---|---|---|
@@ -137,8 +137,6 @@ project needs and does not contain.
   gates at 200.6 and 200.1. Sign-off's antenna check passes this GDS (S28), since it does not see a
   gate behind the bank's abstract and passes the other three. A diode on the top's side of each bank
   input would cover the first two and is not built.
-- Release 1.0: `signoff run --release` has not run on `erb_eco`, so the release of commit
-  `3ac3ebc` is not declared.
 
 ## Documents
 
