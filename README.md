@@ -137,6 +137,18 @@ project needs and does not contain.
   gates at 200.6 and 200.1. Sign-off's antenna check passes this GDS (S28), since it does not see a
   gate behind the bank's abstract and passes the other three. A diode on the top's side of each bank
   input would cover the first two and is not built.
+- Mutants: the bar is met at both levels, yet eight mutants of each draw survive the testbench in
+  every run of commit `3ac3ebc` (S25 to S32 list them). In the bank's draw, seven lie in the free
+  list's second push and its tail wrap (`erb_bank_free.sv` lines 26 and 127), which need a drop and
+  a free in one cycle at the wrap, or an idle full list whose tail stands at the mutated slot
+  followed by a full buffer, and one in the bank's reset synchronizer bypass (`erb_reset_sync.sv:25`),
+  which releases the bank's reset two cycles early. In the top's draw, five lie in the receive port's
+  held-row slots (`erb_rx.sv` lines 103, 380, 382, 409 and 411), which no run drives into the case
+  where a row waits in the spare slot across a cell end. By reading the RTL, without a proof, three
+  of the top's change no output: the bank's link write enable stuck at 1 (`erb_bank_link.sv:35`)
+  rewrites the last entry with the value it holds, the completion queue's write valid left set
+  through a reset (`erb_cq.sv:38`) writes one entry that the reset ring pointers overwrite before it
+  is read, and the receive port's word position (`erb_rx.sv:105`) is unread until a header sets it.
 
 ## Documents
 
