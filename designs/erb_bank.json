@@ -48,16 +48,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random_ready",
-      "+test=errors",
+      "+test=errors,free_list",
       "+test=timeout",
       "+test=ring_full",
       "+test=two_links",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,registers",
       "+test=both_resets +verilator+rand+reset+2",
-      "+test=registers",
       "+test=credit_limit",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=spare_rows"
     ]
   },
   "spec": "doc/spec.rst",

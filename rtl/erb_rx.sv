@@ -446,18 +446,18 @@ module erb_rx
   // Rows of a cell may wait for a shared bank until the cycle after E0+4. They are then latched by the
   // SRAM by E0+7, and neither the first read of the cell nor a new owner's row reaches the SRAM before
   // E0+11. The next cell's first row cannot be held before E0+5, so the check sees only this cell's rows.
-  logic [3:0] rows_due;
+  logic [4:0] rows_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rows_due <= '0;
     end else begin
-      rows_due <= {rows_due[2:0], crc_word};
+      rows_due <= {rows_due[3:0], crc_word};
     end
   end
 
   a_rows_by_e4: assert property (@(posedge clk) disable iff (!rst_n)
-    rows_due[3] |-> ~spare_held & (~head_held | accept));
+    rows_due[4] |-> ~spare_held & (~head_held | accept));
 
   a_row_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
     ~(spare_keep & row_in_valid));

@@ -17,6 +17,11 @@ module erb_tb;
   localparam int     APB_CYCLES_MAX    = 16;
   localparam longint WATCHDOG_CYCLES   = 100000;
   localparam longint WAIT_LIMIT        = 20000;
+  // Banks leave reset at the fourth edge after rst_n rises at the earliest and
+  // report free cells at the fifth. The top registers the count at the sixth,
+  // so a credit register can load no earlier than the seventh.
+  localparam int     FIRST_CREDIT_EDGE = 7;
+  localparam int     LAST_CREDIT_EDGE  = 32;
 
   // ==========================================================================
   // Clocks
@@ -117,6 +122,7 @@ module erb_tb;
   erb_model  model;
   erb_random rng;
   string     test_name;
+  string     test_names[$];
   int        seed;
   int        failures;
   bit        trace;
@@ -137,6 +143,7 @@ module erb_tb;
   longint    header_block_until;
   bit        in_core_reset;
   longint    last_core_reset;
+  longint    release_cycle;
   int        ctx_inflight[CONTEXTS];
   bit [7:0]  fabric_seq[CONTEXTS];
 
@@ -618,6 +625,7 @@ module erb_tb;
     start_aligned();
     if (monitor_on && $countones(fab_credit) > 1) error($sformatf("fab_credit is %b, more than one link gets a credit", fab_credit));
     if (monitor_on && in_core_reset && (fab_credit != 0 || eg_tvalid)) error("fab_credit or eg_tvalid is high while rst_n is low");
+    if (monitor_on && !in_core_reset && release_cycle >= 0) check_first_credit();
     for (int link = 0; link < LINKS; link++) begin
       if (fab_credit[link] && !in_core_reset) begin
         partner_credits[link]++;
@@ -637,6 +645,22 @@ module erb_tb;
       $finish;
     end
   end
+
+  // The count of edges since rst_n rose gives the edge that loaded the
+  // fab_credit seen here.
+  function automatic void check_first_credit();
+    longint edge_number = cycle - release_cycle;
+    if (fab_credit != 0) begin
+      if (trace) $display("cycle %0d: first credit after rst_n at edge %0d", cycle, edge_number);
+      if (edge_number < FIRST_CREDIT_EDGE) begin
+        error($sformatf("fab_credit is %b at edge %0d after rst_n rose, before the banks can report free cells", fab_credit, edge_number));
+      end
+      release_cycle = -1;
+    end else if (edge_number >= LAST_CREDIT_EDGE) begin
+      error($sformatf("no credit in the %0d cycles after rst_n rose", LAST_CREDIT_EDGE));
+      release_cycle = -1;
+    end
+  endfunction
 
   // ==========================================================================
   // Register port
@@ -767,6 +791,7 @@ module erb_tb;
 
   function automatic void on_core_release();
     in_core_reset      = 0;
+    release_cycle      = cycle;
     header_block_until = cycle + RESET_GUARD;
   endfunction
 
@@ -1816,14 +1841,15 @@ module erb_tb;
   // links keep to their own banks while they send together, so each packet's
   // cells share a bank, and after a burst the free cells often sit in one
   // bank. Cells sent on all four links then meet there.
-  task automatic squeeze_one_bank();
+  task automatic squeeze_one_bank(bit [3:0] late_links = 4'b0100, bit cut_round = 1, int last_pause = 16);
     bit [31:0] free_cells;
     int        free_bank[4];
     int        richest;
     int        others;
     int        rounds;
     bit        cut_all;
-    bit        late_done;
+    bit [3:0]  late_left;
+    int        late_link;
 
     stop_generator();
     wait_links_idle("squeeze");
@@ -1847,8 +1873,8 @@ module erb_tb;
     // same cycle and ends the phase.
     rounds    = 0;
     cut_all   = 0;
-    late_done = 0;
-    for (int burst = 0; burst < 300 && !cut_all; burst++) begin
+    late_left = late_links;
+    for (int burst = 0; burst < 300 && ((cut_round && !cut_all) || late_left != 0); burst++) begin
       ready_mode = READY_HIGH;
       run_cycles(4);
       ready_mode = READY_LOW;
@@ -1866,12 +1892,14 @@ module erb_tb;
       run_cycles(20);
       if (trace) $display("cycle %0d: squeeze round %0d, credits %0d %0d %0d %0d", cycle, rounds,
                           partner_credits[0], partner_credits[1], partner_credits[2], partner_credits[3]);
-      if (!late_done && partner_credits[0] > 0 && partner_credits[1] > 0 && partner_credits[2] > 1
-          && partner_credits[3] > 0) begin
-        late_pointer_round();
-        late_done = 1;
+      late_link = 0;
+      while (late_link < LINKS - 1 && !late_left[late_link]) late_link++;
+      if (late_left != 0 && partner_credits[0] > 0 && partner_credits[1] > 0 && partner_credits[2] > 0
+          && partner_credits[3] > 0 && partner_credits[late_link] > 1) begin
+        late_pointer_round(late_link, last_pause);
+        late_left[late_link] = 0;
       end
-      cut_all = rounds >= 8 && partner_credits[0] > 1 && partner_credits[1] > 1 && partner_credits[2] > 1
+      cut_all = cut_round && rounds >= 8 && partner_credits[0] > 1 && partner_credits[1] > 1 && partner_credits[2] > 1
                 && partner_credits[3] > 1;
       spend_credits(rounds, 1, cut_all ? 4'b1111 : 4'b0000);
       if (cut_all && header_cuts != 4'b1111) error($sformatf("bench: the four-link round cut only links %b", header_cuts));
@@ -1882,37 +1910,133 @@ module erb_tb;
       end
       rounds++;
     end
-    $display("credit_limit: %0d rounds of four links into one bank", rounds);
+    $display("%s: %0d rounds of four links into one bank", test_name, rounds);
     if (rounds == 0) error("squeeze: the free cells never gathered in one bank");
-    if (!cut_all) error("squeeze: no round cut cells on all four links at once");
-    if (!late_done) error("squeeze: no round held credits for the late pointer cells");
+    if (cut_round && !cut_all) error("squeeze: no round cut cells on all four links at once");
+    if (late_left != 0) error($sformatf("squeeze: no round held credits for the late pointer cells of links %b", late_left));
     aligned    = 4'h0;
     ready_mode = READY_HIGH;
   endtask
 
   // Four cells into the one bank with free cells, all headers in one cycle.
-  // Link 2 gets its index last, three cycles after its header, and its first
-  // row then loses the bank to rows of links 3 and 0, whose words pause after
-  // the header. Its second row arrives while the first still waits, with its
-  // index known. A cell of link 2 alone goes first, so that link 2 is last in
-  // both round-robins of that bank.
-  task automatic late_pointer_round();
-    int         pause[4] = '{3, 16, 0, 2};
+  // The late link gets its index last, three cycles after its header, and its
+  // first row then loses the bank to rows of the two links after it, whose
+  // words pause after the header. Its second row arrives while the first
+  // still waits, with its index known. A cell of the late link alone goes
+  // first, so that it is last in both round-robins of that bank. With a short
+  // last pause the third link's rows take the bank too, and the head row
+  // still waits in the cycle after the spare row arrives.
+  task automatic late_pointer_round(int late_link = 2, int last_pause = 16);
+    int         pause[4] = '{0, 2, 3, 16};
     cell_list_t list;
 
-    send_packet(2, ctx_of(50, 1), 1, 63);
+    pause[3] = last_pause;
+
+    send_packet(late_link, ctx_of(48 + late_link, 1), 1, 63);
     wait_links_idle("late pointer");
     run_cycles(30);
 
     aligned = 4'hF;
     for (int link = 0; link < LINKS; link++) begin
       list = make_packet(link, ctx_of(52 + link, 1), 1, 63);
-      list[0].header_pause = pause[link];
+      list[0].header_pause = pause[(link - late_link + LINKS) % LINKS];
       push_cells(link, list);
     end
     wait_links_idle("late pointer");
     run_cycles(40);
     aligned = 4'h0;
+  endtask
+
+  // ==========================================================================
+  // Run: spare_rows
+  // ==========================================================================
+  // Every link in turn is the late link of a round into one bank, so that
+  // each receive port holds a row in its spare slot while the head waits.
+  task automatic test_spare_rows();
+    reg_write(REG_TIMEOUT, 0);
+    squeeze_one_bank(4'hF, 0, 4);
+    drain_and_check("spare_rows");
+  endtask
+
+  // ==========================================================================
+  // Run: free_list
+  // ==========================================================================
+  // One-cell packets on two links leave each bank all free between its cells,
+  // while its tail moves on by one with each cell.
+  task automatic trickle(int cells);
+    for (int index = 0; index < cells; index++) begin
+      int link = 2 * (index % 2) + (index / 64) % 2;
+      send_packet(link, ctx_of(4 * rng.range(0, 15) + link, rng.range(0, 3)), 1, rng.range(0, 15));
+    end
+    wait_links_idle("trickle");
+    wait_delivered("trickle");
+  endtask
+
+  // A backlog of one-beat packets is released while every link cuts a cell
+  // every four cycles, so that drops meet the walker's frees in one bank.
+  task automatic drop_round(int round);
+    cell_list_t list;
+    int         credits;
+    longint     start;
+
+    ready_mode = READY_LOW;
+    aligned    = 4'hF;
+    for (int index = 0; index < 16; index++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        send_packet(link, ctx_of(4 * ((index + round) % 16) + link, link), 1, rng.range(0, 15));
+      end
+    end
+    wait_links_idle("drop round");
+    aligned = 4'h0;
+    run_cycles(40);
+
+    start = cycle;
+    for (int link = 0; link < LINKS; link++) begin
+      credits = partner_credits[link];
+      for (int index = 0; index < credits; index++) begin
+        list = make_packet(link, ctx_of(4 * rng.range(0, 15) + link, rng.range(0, 3)), 1, rng.range(0, 63));
+        if (index < credits - 1) list[0].cut_after = 2 + (index + round + link) % 4;
+        else list[0].not_before = start + 6 * credits + 40;
+        push_cells(link, list);
+      end
+    end
+    ready_mode = READY_HIGH;
+    wait_links_idle("drop round");
+  endtask
+
+  // Egress held until every cell of the buffer is allocated. An index that
+  // the free lists hold twice then has two owners at once.
+  task automatic fill_whole_buffer(string what);
+    bit [31:0] free_cells;
+    longint    start;
+
+    ready_mode = READY_LOW;
+    for (int packet = 0; packet < 7; packet++) begin
+      for (int link = 0; link < LINKS; link++) send_packet(link, ctx_of(4 * packet + link, link), 16, rng.range(0, 63));
+    end
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      if (credit_wait[0] > 200 && credit_wait[1] > 200 && credit_wait[2] > 200 && credit_wait[3] > 200) break;
+      if (cycle - start > WAIT_LIMIT) begin
+        error($sformatf("%s: the links never ran out of credits with egress held", what));
+        break;
+      end
+    end
+    reg_read(REG_FREE_CELLS, free_cells);
+    if (free_cells != 0) error($sformatf("%s: credits stopped with FREE_CELLS at %08h", what, free_cells));
+    ready_mode = READY_HIGH;
+    wait_links_idle(what);
+    wait_delivered(what);
+  endtask
+
+  task automatic test_free_list();
+    reg_write(REG_TIMEOUT, 0);
+    for (int link = 0; link < LINKS; link++) reg_write(REG_CREDIT_LIMIT + 12'(4 * link), 15);
+    for (int round = 0; round < 30; round++) drop_round(round);
+    trickle(448);
+    fill_whole_buffer("free_list");
+    drain_and_check("free_list");
   endtask
 
   // ==========================================================================
@@ -1945,6 +2069,51 @@ module erb_tb;
   endtask
 
   // ==========================================================================
+  // Run list
+  // ==========================================================================
+  function automatic void split_names(string text, ref string names[$]);
+    int start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "random_ready": test_random_ready();
+      "errors":       test_errors();
+      "timeout":      test_timeout();
+      "ring_full":    test_ring_full();
+      "two_links":    test_two_links();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "both_resets":  test_both_resets();
+      "registers":    test_registers();
+      "credit_limit": test_credit_limit();
+      "mixed":        test_mixed();
+      "free_list":    test_free_list();
+      "spare_rows":   test_spare_rows();
+      default:        error($sformatf("no run is named %s", name));
+    endcase
+  endtask
+
+  // The buffer is idle after a run, and both resets start the next from
+  // the reset values.
+  task automatic restart_run();
+    aligned     = 4'h0;
+    gap_percent = 0;
+    ready_mode  = READY_HIGH;
+    gen_on      = 0;
+    both_resets();
+    for (int index = 0; index < CONTEXTS; index++) abandoned[index] = 0;
+    run_cycles(40);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1969,6 +2138,7 @@ module erb_tb;
     aligned              = 4'h0;
     header_block_until   = 0;
     last_core_reset      = -1;
+    release_cycle        = -1;
     ingress_measure      = 0;
     ready_mode           = READY_HIGH;
     ready_percent        = 100;
@@ -2029,22 +2199,15 @@ module erb_tb;
     #0.001;
     test_mode = 1'b0;
 
+    // Several runs named with commas follow each other, with both resets between
+    split_names(test_name, test_names);
     start_run();
-    case (test_name)
-      "workload":     test_workload();
-      "random_ready": test_random_ready();
-      "errors":       test_errors();
-      "timeout":      test_timeout();
-      "ring_full":    test_ring_full();
-      "two_links":    test_two_links();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "both_resets":  test_both_resets();
-      "registers":    test_registers();
-      "credit_limit": test_credit_limit();
-      "mixed":        test_mixed();
-      default:        error($sformatf("no run is named %s", test_name));
-    endcase
+    foreach (test_names[index]) begin
+      if (index > 0) restart_run();
+      test_name = test_names[index];
+      run_test(test_name);
+    end
+    test_name = test_names.size() == 1 ? test_names[0] : "(chained)";
 
     $display("%s: %0d packets and %0d beats delivered in %0d cycles", test_name, delivered_total, beats_total, cycle);
     if (failures == 0) $display("BENCH PASS");
