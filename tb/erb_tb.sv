@@ -1967,9 +1967,10 @@ module erb_tb;
     for (int index = 0; index < cells; index++) begin
       int link = 2 * (index % 2) + (index / 64) % 2;
       send_packet(link, ctx_of(4 * rng.range(0, 15) + link, rng.range(0, 3)), 1, rng.range(0, 15));
+      wait_links_idle("trickle");
+      wait_delivered("trickle");
+      run_cycles(8);
     end
-    wait_links_idle("trickle");
-    wait_delivered("trickle");
   endtask
 
   // A backlog of one-beat packets is released while every link cuts a cell
@@ -2033,7 +2034,12 @@ module erb_tb;
   task automatic test_free_list();
     reg_write(REG_TIMEOUT, 0);
     for (int link = 0; link < LINKS; link++) reg_write(REG_CREDIT_LIMIT + 12'(4 * link), 15);
-    for (int round = 0; round < 30; round++) drop_round(round);
+    // Lone cells between rounds move the tails, so that each round's double
+    // pushes start at other slots and both parities.
+    for (int round = 0; round < 30; round++) begin
+      trickle(1 + round % 3);
+      drop_round(round);
+    end
     trickle(448);
     fill_whole_buffer("free_list");
     drain_and_check("free_list");
