@@ -10,6 +10,11 @@ ir_drop_pct = 1.5
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
+[decks]
+# The block carries its own metal fill and the chip fills nothing inside its
+# outline, so the kit's density rules hold on the block's GDS.
+density = true
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
