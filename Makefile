@@ -471,6 +471,18 @@ flat-timing-cases: $(BUILD)/erb_bank/final.odb $(BUILD)/erb/final.odb
 .PHONY: scan-shift flat-timing scan-shift-cases flat-timing-cases
 
 # ----------------------------------------------------------------------------
+# Bank reset assertion and its refused case
+# ----------------------------------------------------------------------------
+# An allocator that pops every bank while the banks may still be in reset
+# must fail a_bank_quiet_after_reset, which stands for the hold exception on
+# the bank reset pins.
+bank-reset-case:
+	mkdir -p $(BUILD)
+	tests/cases/bank_request_in_reset.sh $(abspath $(BUILD))/bank_reset_case
+
+.PHONY: bank-reset-case
+
+# ----------------------------------------------------------------------------
 # Four-state check after reset, with its refused case
 # ----------------------------------------------------------------------------
 four-state:
@@ -519,6 +531,7 @@ CI_OUT ?= $(BUILD)/ci
 ci:
 	$(SIGNOFF) run signoff/erb.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/erb
 	$(SIGNOFF) run signoff/erb_bank.toml --only lock,design,bench -j 4 --out $(CI_OUT)/erb_bank
+	$(MAKE) bank-reset-case
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-cases
 	$(MAKE) late-kit-cases

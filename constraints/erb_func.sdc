@@ -88,7 +88,10 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Every bank synchronizes the released core reset again, so the top bounds
-# the reset tree to the bank pins by one core cycle only.
+# the reset tree to the bank pins by one core cycle only. Without the hold
+# check a bank can leave reset one edge early, and the assertion
+# a_bank_quiet_after_reset in rtl/erb.sv shows that no bank request comes in
+# the first four edges after the top's release (specification, section 8.3).
 set_max_delay $core_period -ignore_clock_latency -to [get_pins u_bank*/rst_n]
 set_false_path -hold -to [get_pins u_bank*/rst_n]
 

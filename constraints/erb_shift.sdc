@@ -67,7 +67,9 @@ set_input_delay {*}$register -max $budget [get_ports presetn]
 set_input_delay {*}$register -min 0.0     [get_ports presetn]
 
 # Every bank synchronizes its reset again, so the top bounds only the wire
-# to the bank pins.
+# to the bank pins. Its hold is false because rst_n changes only at a falling
+# edge of clk in shift mode, 20 ns from either rising edge (specification,
+# section 8.3).
 set_max_delay 20.0 -ignore_clock_latency -to [get_pins u_bank*/rst_n]
 set_false_path -hold -to [get_pins u_bank*/rst_n]
 

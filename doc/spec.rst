@@ -837,6 +837,19 @@ then      first credits, one a cycle
 No credit is given before the banks report free cells, so no cell reaches a bank in reset. The
 register port's logic leaves reset 2 or 3 rising edges of ``pclk`` after ``presetn`` rises.
 
+The top's constraints bound the path from the top's reset synchronizer to the bank pins to one core
+cycle and declare its hold check false. Without that check a bank can take the release at the edge
+that launched it, and so leave reset one edge early, and a late first sample in its synchronizer
+costs one edge more. Counted from the top's release, a bank's last edge in reset is then the third
+at the latest. The assertion ``a_bank_quiet_after_reset`` in ``rtl/erb.sv`` requires every bank
+request (``wr_valid``, ``lk_valid``, ``al_pop``, ``dr_valid``, ``rd_valid``, ``np_valid`` and
+``fr_valid``) to stay low in the first four edges after the top's release, one edge beyond that
+bound, and it is checked in every testbench run that resets the core. The first credit cannot come
+before the seventh edge after ``rst_n`` rises, which the testbench also checks, and no request
+reaches a bank before a cell has arrived on a link. In shift mode both synchronizers are bypassed,
+and ``rst_n`` changes only at a falling edge of ``clk``, 20 ns from either rising edge, so its hold
+check into the bank pins is false there too. The scan shift sequence drives it so.
+
 8.4 Minimum Reset Lengths
 -------------------------
 

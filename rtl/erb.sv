@@ -531,4 +531,18 @@ module erb
   // Top chains are stitched after placement; until then their outputs are held low.
   assign scan_out = {4'b0000, bank_scan_out[3], bank_scan_out[2], bank_scan_out[1], bank_scan_out[0]};
 
+  // --------------------------------------------------------------------------
+  // Bank reset release
+  // --------------------------------------------------------------------------
+  // The path from core_rst_n to the bank pins has no hold check, so a bank can
+  // leave reset one edge earlier than its own synchronizer gives, and a late
+  // first sample there costs one edge more. Its last edge in reset is then
+  // the third after the top's release at the latest. No bank request may come
+  // in the first four edges, one beyond that, so a bank in reset never sees one.
+  /* verilator lint_off SYNCASYNCNET */
+  a_bank_quiet_after_reset : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    (!$past(core_rst_n, 1) || !$past(core_rst_n, 2) || !$past(core_rst_n, 3) || !$past(core_rst_n, 4))
+    |-> !(|{wr_valid, lk_valid, al_pop, dr_valid, rd_valid, np_valid, fr_valid}));
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

@@ -103,7 +103,7 @@ may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): lock, design, bench, coverage and mutants; the bank through global placement with the flow's checks; the floorplan check and its refused case; early sign-off of both levels |
+| `make ci` | the landing checks (the test command): lock, design, bench, coverage and mutants; the bank reset assertion on its refused case; the bank through global placement with the flow's checks; the floorplan check and its refused case; early sign-off of both levels |
 | `make place-<level>` | synthesis, floorplan, power grid and placement of a level (`erb_bank` or `erb`) |
 | `make gds-<level>` | then clock tree, global route, detailed route, the post-route timing ECO (`fix`), fill, final database and GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
