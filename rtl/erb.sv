@@ -180,6 +180,7 @@ module erb
     ) u_rx (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .fab_valid    (fab_valid[link]),
       .fab_first    (fab_first[link]),
       .fab_data     (fab_data[link]),

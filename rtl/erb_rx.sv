@@ -10,6 +10,7 @@ module erb_rx
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Fabric link
   input  logic         fab_valid,
@@ -125,24 +126,36 @@ module erb_rx
   logic [5:0] head_bytes;
   logic [7:0] head_seq;
   logic       prefetch;
+  logic       header_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch <= 1'b0;
+    end else begin
+      prefetch <= header_take;
+    end
+  end
+
+  erb_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_take),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_ctx   <= '0;
       head_sop   <= 1'b0;
       head_eop   <= 1'b0;
       head_bytes <= '0;
       head_seq   <= '0;
-      prefetch   <= 1'b0;
     end else begin
-      prefetch <= header_take;
-      if (header_take) begin
-        head_ctx   <= {in_data[25:24], in_data[31:26]};
-        head_sop   <= in_data[23];
-        head_eop   <= in_data[22];
-        head_bytes <= in_data[21:16];
-        head_seq   <= in_data[15:8];
-      end
+      head_ctx   <= {in_data[25:24], in_data[31:26]};
+      head_sop   <= in_data[23];
+      head_eop   <= in_data[22];
+      head_bytes <= in_data[21:16];
+      head_seq   <= in_data[15:8];
     end
   end
 
@@ -164,14 +177,22 @@ module erb_rx
   logic [31:0] crc_value;
   logic [31:0] crc_base;
   logic        crc_match;
+  logic        crc_clk;
 
   assign crc_base  = header_seen ? CRC_INIT : crc_value;
   assign crc_match = (in_data == ~crc_value);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  erb_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (header_seen | payload_word),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_value <= CRC_INIT;
-    end else if (header_seen | payload_word) begin
+    end else begin
       crc_value <= crc_update(crc_base, in_data);
     end
   end
@@ -189,6 +210,7 @@ module erb_rx
   logic       take_ptr;
   logic       drop_alloc;
   logic       drop_cur;
+  logic       pointer_clk;
 
   assign take_ptr   = alloc_valid & (header_take | (cell_live & ~cur_known & ~cell_stop));
   assign drop_alloc = alloc_valid & ~take_ptr;
@@ -198,7 +220,6 @@ module erb_rx
     if (!rst_n) begin
       alloc_pending <= '0;
       cur_known     <= 1'b0;
-      cur_ptr       <= '0;
     end else begin
       alloc_pending <= alloc_pending + {2'b00, header_take} - {2'b00, alloc_valid};
       if (crc_word) begin
@@ -208,16 +229,28 @@ module erb_rx
       end else if (header_seen) begin
         cur_known <= 1'b0;
       end
-      if (take_ptr) begin
-        cur_ptr <= alloc_ptr;
-      end
+    end
+  end
+
+  erb_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (take_ptr),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_ptr <= '0;
+    end else begin
+      cur_ptr <= alloc_ptr;
     end
   end
 
   // --------------------------------------------------------------------------
   // Dropped cells
   // --------------------------------------------------------------------------
-  logic [3:0][8:0] drop_ptr;
+  logic [8:0]      drop_ptr [4];
   logic [1:0]      drop_write;
   logic [1:0]      drop_read;
   logic [2:0]      drop_count;
@@ -251,13 +284,28 @@ module erb_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drop_cur) begin
-      drop_ptr[drop_write] <= cur_ptr;
+  // Drop queue entries
+  for (genvar entry = 0; entry < 4; entry++) begin : g_drop
+    logic       cur_here;
+    logic       alloc_here;
+    logic       entry_clk;
+    logic [8:0] entry_ptr;
+
+    assign cur_here   = drop_cur & (drop_write == 2'(entry));
+    assign alloc_here = drop_alloc & ((drop_write + {1'b0, drop_cur}) == 2'(entry));
+
+    erb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cur_here | alloc_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_ptr <= alloc_here ? alloc_ptr : cur_ptr;
     end
-    if (drop_alloc) begin
-      drop_ptr[drop_write + {1'b0, drop_cur}] <= alloc_ptr;
-    end
+
+    assign drop_ptr[entry] = entry_ptr;
   end
 
   // --------------------------------------------------------------------------
@@ -308,7 +356,7 @@ module erb_rx
   // --------------------------------------------------------------------------
   // Row assembly
   // --------------------------------------------------------------------------
-  logic [2:0][31:0] stage;
+  logic [31:0]      stage [3];
   logic             row_in_valid;
   logic [127:0]     row_in_data;
   logic [1:0]       row_in_index;
@@ -321,10 +369,23 @@ module erb_rx
   assign row_in_known = cur_known | take_ptr;
   assign row_in_ptr   = cur_known ? cur_ptr : alloc_ptr;
 
-  always_ff @(posedge clk) begin
-    if (payload_word & (position[1:0] != 2'd3)) begin
-      stage[position[1:0]] <= in_data;
+  // Staging words
+  for (genvar word = 0; word < 3; word++) begin : g_stage
+    logic        word_clk;
+    logic [31:0] word_data;
+
+    erb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (payload_word & (position[1:0] == 2'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_data <= in_data;
     end
+
+    assign stage[word] = word_data;
   end
 
   // --------------------------------------------------------------------------
@@ -348,20 +409,23 @@ module erb_rx
   // the head's slot. The slot written depends on the held flags alone, so
   // the crossbar's grant reaches one register here and not the 128-bit
   // data enables.
-  logic [1:0][127:0] slot_data;
+  logic [127:0]      slot_data [2];
   logic              head_slot;
   logic              write_slot;
 
   logic         accept;
   logic         head_held_now;
   logic         head_known_now;
-  logic [8:0]   head_ptr_now;
   logic         spare_held_now;
   logic         spare_known_now;
   logic [8:0]   spare_ptr_now;
   logic         head_keep;
   logic         spare_keep;
   logic         spare_from_input;
+  logic         head_ptr_load;
+  logic         spare_ptr_load;
+  logic         head_clk;
+  logic         spare_clk;
 
   assign row_valid = head_held & head_known;
   assign row_bank  = head_ptr[8:7];
@@ -371,7 +435,6 @@ module erb_rx
 
   assign head_held_now   = head_held & ~(cell_stop & ~head_known);
   assign head_known_now  = head_known | take_ptr;
-  assign head_ptr_now    = head_known ? head_ptr : alloc_ptr;
   assign spare_held_now  = spare_held & ~(cell_stop & ~spare_known);
   assign spare_known_now = spare_known | take_ptr;
   assign spare_ptr_now   = spare_known ? spare_ptr : alloc_ptr;
@@ -390,13 +453,11 @@ module erb_rx
       head_held   <= 1'b0;
       head_known  <= 1'b0;
       head_cur    <= 1'b0;
-      head_ptr    <= '0;
       head_index  <= '0;
       head_slot   <= 1'b0;
       spare_held  <= 1'b0;
       spare_known <= 1'b0;
       spare_cur   <= 1'b0;
-      spare_ptr   <= '0;
       spare_index <= '0;
     end else begin
       head_held  <= head_keep | spare_held_now | row_in_valid;
@@ -405,17 +466,14 @@ module erb_rx
       if (head_keep) begin
         head_known <= head_known_now;
         head_cur   <= head_cur & ~cell_end;
-        head_ptr   <= head_ptr_now;
       end else if (spare_held_now) begin
         head_known <= spare_known_now;
         head_cur   <= spare_cur & ~cell_end;
-        head_ptr   <= spare_ptr_now;
         head_index <= spare_index;
         head_slot  <= ~head_slot;
       end else if (row_in_valid) begin
         head_known <= row_in_known;
         head_cur   <= 1'b1;
-        head_ptr   <= row_in_ptr;
         head_index <= row_in_index;
         head_slot  <= write_slot;
       end
@@ -423,20 +481,74 @@ module erb_rx
       if (spare_keep) begin
         spare_known <= spare_known_now;
         spare_cur   <= spare_cur & ~cell_end;
-        spare_ptr   <= spare_ptr_now;
       end else if (spare_from_input) begin
         spare_known <= row_in_known;
         spare_cur   <= 1'b1;
-        spare_ptr   <= row_in_ptr;
         spare_index <= row_in_index;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_in_valid) begin
-      slot_data[write_slot] <= row_in_data;
+  // Row pointers
+  // A row that stays takes a new pointer only while its own is unknown, so
+  // its gate stays closed once the pointer is known. The last branch of each
+  // block needs no condition, since the gate opens for no other load.
+  assign head_ptr_load  = head_keep ? ~head_known : (spare_held_now | row_in_valid);
+  assign spare_ptr_load = spare_keep ? ~spare_known : spare_from_input;
+
+  erb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_ptr_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_ptr <= '0;
+    end else if (head_keep) begin
+      head_ptr <= alloc_ptr;
+    end else if (spare_held_now) begin
+      head_ptr <= spare_ptr_now;
+    end else begin
+      head_ptr <= row_in_ptr;
     end
+  end
+
+  erb_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_ptr_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_ptr <= '0;
+    end else if (spare_keep) begin
+      spare_ptr <= alloc_ptr;
+    end else begin
+      spare_ptr <= row_in_ptr;
+    end
+  end
+
+  // Row slots
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic         slot_clk;
+    logic [127:0] slot_row;
+
+    erb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_in_valid & (write_slot == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_row <= row_in_data;
+    end
+
+    assign slot_data[slot] = slot_row;
   end
 
   // --------------------------------------------------------------------------
