@@ -238,6 +238,7 @@ module erb
   erb_xbar u_xbar (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .row_valid (row_valid),
     .row_bank  (row_bank),
     .row_addr  (row_addr),

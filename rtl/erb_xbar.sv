@@ -6,6 +6,7 @@ module erb_xbar
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Receive ports
   input  logic [3:0]        row_valid,
@@ -91,11 +92,9 @@ module erb_xbar
     if (!rst_n) begin
       last     <= '0;
       wr_valid <= '0;
-      wr_addr  <= '0;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         wr_valid[bank] <= |grant[bank];
-        wr_addr[bank]  <= addr_next[bank];
         if (|grant[bank]) begin
           last[bank] <= encode(grant[bank]);
         end
@@ -103,8 +102,34 @@ module erb_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    wr_data <= data_next;
+  // The bank reads address and data only with wr_valid, so they load only
+  // with a grant and hold their last row otherwise.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_write
+    logic         write_clk;
+    logic [8:0]   write_addr;
+    logic [127:0] write_data;
+
+    erb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|grant[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_addr <= '0;
+      end else begin
+        write_addr <= addr_next[bank];
+      end
+    end
+
+    always_ff @(posedge write_clk) begin
+      write_data <= data_next[bank];
+    end
+
+    assign wr_addr[bank] = write_addr;
+    assign wr_data[bank] = write_data;
   end
 
 endmodule
