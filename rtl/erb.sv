@@ -253,6 +253,7 @@ module erb
   erb_append u_append (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pf_valid       (pf_valid),
     .pf_ctx         (pf_ctx),
     .app_valid      (app_valid),

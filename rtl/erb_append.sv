@@ -6,6 +6,7 @@ module erb_append
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // Context prefetch
   input  logic [NUM_LINKS-1:0]              pf_valid,
@@ -58,12 +59,20 @@ module erb_append
   // --------------------------------------------------------------------------
   logic [7:0]         tick_q;
   logic [STAMP_W-1:0] now_q;
+  logic               time_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  erb_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (!eg_stall),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_q <= '0;
       now_q  <= '0;
-    end else if (!eg_stall) begin
+    end else begin
       {now_q, tick_q} <= {now_q, tick_q} + 1'b1;
     end
   end
@@ -102,17 +111,35 @@ module erb_append
   logic [NUM_LINKS-1:0]            slot_start;
 
   for (genvar port = 0; port < NUM_LINKS; port++) begin : g_pend
+    logic             ctx_clk;
+    logic [CTX_W-1:0] ctx_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pend_q[port]     <= 1'b0;
-        pend_ctx_q[port] <= '0;
+        pend_q[port] <= 1'b0;
       end else if (pf_valid[port]) begin
-        pend_q[port]     <= 1'b1;
-        pend_ctx_q[port] <= pf_ctx[port];
+        pend_q[port] <= 1'b1;
       end else if (slot_start[port]) begin
-        pend_q[port]     <= 1'b0;
+        pend_q[port] <= 1'b0;
       end
     end
+
+    erb_clock_gate u_ctx_gate (
+      .clk         (clk),
+      .enable      (pf_valid[port]),
+      .test_enable (scan_en),
+      .gated_clk   (ctx_clk)
+    );
+
+    always_ff @(posedge ctx_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_q <= '0;
+      end else begin
+        ctx_q <= pf_ctx[port];
+      end
+    end
+
+    assign pend_ctx_q[port] = ctx_q;
   end
 
   // --------------------------------------------------------------------------
@@ -190,9 +217,21 @@ module erb_append
   );
 
   // SRAM capture, no logic ahead of the flops
-  ctx_t ctx_capture_q;
+  // The capture loads only in the cycle that a copy will take it, one cycle
+  // after the SRAM latched that copy's read.
+  logic [NUM_LINKS-1:0] slot_capturing;
+  logic                 scan_capturing;
+  logic                 capture_clk;
+  ctx_t                 ctx_capture_q;
 
-  always_ff @(posedge clk) begin
+  erb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      ((|slot_capturing) | scan_capturing),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     ctx_capture_q <= {ctx_hi_rd_data[RECORD_W-33:0], ctx_lo_rd_data};
   end
 
@@ -236,6 +275,7 @@ module erb_append
     erb_append_copy u_copy (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .start          (slot_start[port]),
       .start_ctx      (pend_ctx_q[port]),
       .capture_open   (open_capture_q),
@@ -246,6 +286,7 @@ module erb_append
       .bcast_record   (ctx_wr_record_q),
       .ctx            (slot_ctx[port]),
       .reading        (slot_reading[port]),
+      .capturing      (slot_capturing[port]),
       .loading        (slot_loading[port]),
       .ready          (slot_ready[port]),
       .hit            (slot_hit[port]),
@@ -266,28 +307,56 @@ module erb_append
   logic [NUM_LINKS-1:0]              req_short_q;
 
   for (genvar port = 0; port < NUM_LINKS; port++) begin : g_req
+    logic             request_clk;
+    logic             crc_ok_q;
+    logic [PTR_W-1:0] ptr_q;
+    logic             sop_q;
+    logic             eop_q;
+    logic [5:0]       bytes_q;
+    logic [7:0]       seq_q;
+    logic             short_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        req_wait_q[port]   <= 1'b0;
-        req_crc_ok_q[port] <= 1'b0;
+        req_wait_q[port] <= 1'b0;
       end else if (app_valid[port]) begin
-        req_wait_q[port]   <= 1'b1;
-        req_crc_ok_q[port] <= app_crc_ok[port];
+        req_wait_q[port] <= 1'b1;
       end else if (port_grant[port]) begin
-        req_wait_q[port]   <= 1'b0;
+        req_wait_q[port] <= 1'b0;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (app_valid[port]) begin
-        req_ptr_q[port]   <= app_ptr[port];
-        req_sop_q[port]   <= app_sop[port];
-        req_eop_q[port]   <= app_eop[port];
-        req_bytes_q[port] <= app_bytes[port];
-        req_seq_q[port]   <= app_seq[port];
-        req_short_q[port] <= (app_bytes[port] != 6'd63) & ~app_eop[port];
+    erb_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (app_valid[port]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        crc_ok_q <= 1'b0;
+      end else begin
+        crc_ok_q <= app_crc_ok[port];
       end
     end
+
+    always_ff @(posedge request_clk) begin
+      ptr_q   <= app_ptr[port];
+      sop_q   <= app_sop[port];
+      eop_q   <= app_eop[port];
+      bytes_q <= app_bytes[port];
+      seq_q   <= app_seq[port];
+      short_q <= (app_bytes[port] != 6'd63) & ~app_eop[port];
+    end
+
+    assign req_crc_ok_q[port] = crc_ok_q;
+    assign req_ptr_q[port]    = ptr_q;
+    assign req_sop_q[port]    = sop_q;
+    assign req_eop_q[port]    = eop_q;
+    assign req_bytes_q[port]  = bytes_q;
+    assign req_seq_q[port]    = seq_q;
+    assign req_short_q[port]  = short_q;
   end
 
   // --------------------------------------------------------------------------
@@ -319,6 +388,7 @@ module erb_append
   erb_append_copy u_scan_copy (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (scan_start),
     .start_ctx      (scan_next_q),
     .capture_open   (open_capture_q),
@@ -329,6 +399,7 @@ module erb_append
     .bcast_record   (ctx_wr_record_q),
     .ctx            (scan_ctx),
     .reading        (scan_reading),
+    .capturing      (scan_capturing),
     .loading        (scan_loading),
     .ready          (scan_ready),
     .hit            (scan_hit),
@@ -353,7 +424,6 @@ module erb_append
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_state_q <= SCAN_IDLE;
-      scan_next_q  <= '0;
     end else begin
       case (scan_state_q)
         SCAN_IDLE: begin
@@ -371,16 +441,35 @@ module erb_append
             scan_state_q <= SCAN_WAIT;
           end else begin
             scan_state_q <= SCAN_IDLE;
-            scan_next_q  <= scan_next_q + 1'b1;
           end
         end
         default: begin
           if (scan_grant) begin
             scan_state_q <= SCAN_IDLE;
-            scan_next_q  <= scan_next_q + 1'b1;
           end
         end
       endcase
+    end
+  end
+
+  // Next context to scan
+  logic scan_advance;
+  logic scan_next_clk;
+
+  assign scan_advance = ((scan_state_q == SCAN_DECIDE) & ~scan_queue) | scan_grant;
+
+  erb_clock_gate u_scan_next_gate (
+    .clk         (clk),
+    .enable      (scan_advance),
+    .test_enable (scan_en),
+    .gated_clk   (scan_next_clk)
+  );
+
+  always_ff @(posedge scan_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_next_q <= '0;
+    end else begin
+      scan_next_q <= scan_next_q + 1'b1;
     end
   end
 
@@ -581,8 +670,6 @@ module erb_append
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_wr_q       <= 1'b0;
-      ctx_wr_ctx_q   <= '0;
-      ctx_wr_open_q  <= 1'b0;
       lk_valid       <= '0;
       lk_cell        <= '0;
       lk_next        <= '0;
@@ -590,8 +677,6 @@ module erb_append
       dr_valid       <= '0;
       dr_cell        <= '0;
       cq_wr_valid    <= 1'b0;
-      cq_wr_class    <= '0;
-      cq_wr_entry    <= '0;
       ev_cell_in     <= 1'b0;
       ev_closed_drop <= 1'b0;
       ev_error       <= 1'b0;
@@ -599,8 +684,6 @@ module erb_append
       grant_q        <= 1'b0;
     end else begin
       ctx_wr_q       <= port_any ? linked : scan_close;
-      ctx_wr_ctx_q   <= port_any ? sel_ctx : scan_ctx;
-      ctx_wr_open_q  <= port_any & ~sel_eop;
       lk_valid       <= {NUM_BANKS{port_any & appending}} & tail_bank;
       lk_cell        <= sel_tail[CELL_W-1:0];
       lk_next        <= sel_ptr;
@@ -608,8 +691,6 @@ module erb_append
       dr_valid       <= {NUM_BANKS{port_any & ~linked}} & cell_bank;
       dr_cell        <= sel_ptr[CELL_W-1:0];
       cq_wr_valid    <= port_any ? (linked & sel_eop) : scan_close;
-      cq_wr_class    <= port_any ? sel_ctx[CTX_W-1 -: 2] : scan_ctx[CTX_W-1 -: 2];
-      cq_wr_entry    <= port_any ? port_entry : scan_entry;
       ev_cell_in     <= port_any & linked;
       ev_closed_drop <= port_any & closed_drop;
       ev_error       <= port_any & error_event;
@@ -618,7 +699,33 @@ module erb_append
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Context and completion writes
+  // These fields are read only beside ctx_wr_q or cq_wr_valid, which can rise
+  // only at a grant, so they load at grants alone.
+  logic grant_clk;
+
+  erb_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (port_any | scan_grant),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_wr_ctx_q  <= '0;
+      ctx_wr_open_q <= 1'b0;
+      cq_wr_class   <= '0;
+      cq_wr_entry   <= '0;
+    end else begin
+      ctx_wr_ctx_q  <= port_any ? sel_ctx : scan_ctx;
+      ctx_wr_open_q <= port_any & ~sel_eop;
+      cq_wr_class   <= port_any ? sel_ctx[CTX_W-1 -: 2] : scan_ctx[CTX_W-1 -: 2];
+      cq_wr_entry   <= port_any ? port_entry : scan_entry;
+    end
+  end
+
+  always_ff @(posedge grant_clk) begin
     ctx_wr_record_q <= port_any ? new_record : scan_record;
   end
 

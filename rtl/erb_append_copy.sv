@@ -6,6 +6,7 @@ module erb_append_copy
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Read start, seen in the cycle before the read address register loads
   input  logic             start,
@@ -23,6 +24,7 @@ module erb_append_copy
 
   output logic [CTX_W-1:0] ctx,
   output logic             reading,
+  output logic             capturing,
   output logic             loading,
   output logic             ready,
   output logic             hit,
@@ -49,21 +51,20 @@ module erb_append_copy
   logic             open_q;
   ctx_t             record_q;
 
-  assign reading = (phase_q != 2'd0);
-  assign loading = (phase_q == 2'd3);
-  assign hit     = (ready_q | reading) & bcast_valid & (bcast_ctx == ctx_q);
+  assign reading   = (phase_q != 2'd0);
+  assign capturing = (phase_q == 2'd2);
+  assign loading   = (phase_q == 2'd3);
+  assign hit       = (ready_q | reading) & bcast_valid & (bcast_ctx == ctx_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= 2'd0;
       stale_q <= 1'b0;
       ready_q <= 1'b0;
-      ctx_q   <= '0;
     end else if (start) begin
       phase_q <= 2'd1;
       stale_q <= 1'b0;
       ready_q <= 1'b0;
-      ctx_q   <= start_ctx;
     end else if (reading) begin
       phase_q <= phase_q + 2'd1;
       stale_q <= stale_q | hit;
@@ -71,12 +72,42 @@ module erb_append_copy
     end
   end
 
+  // Context index
+  logic start_clk;
+
+  erb_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_q <= '0;
+    end else begin
+      ctx_q <= start_ctx;
+    end
+  end
+
   // Copy data
-  always_ff @(posedge clk) begin
-    if (!start && hit) begin
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = !start && (hit || (loading && !stale_q));
+
+  erb_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (hit) begin
       open_q   <= bcast_open;
       record_q <= bcast_record;
-    end else if (!start && loading && !stale_q) begin
+    end else begin
       open_q   <= capture_open;
       record_q <= capture_record;
     end
