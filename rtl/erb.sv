@@ -292,6 +292,7 @@ module erb
   erb_cq u_cq (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cq_wr_valid       (cq_wr_valid),
     .cq_wr_class       (cq_wr_class),
     .cq_wr_entry       (cq_wr_entry),

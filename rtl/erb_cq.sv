@@ -6,6 +6,7 @@ module erb_cq
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Completion writes
   input  logic                        cq_wr_valid,
@@ -34,24 +35,39 @@ module erb_cq
   logic [1:0]                         wr_class_q;
   logic [RING_W-1:0]                  wr_slot_q;
   cq_entry_t                          wr_entry_q;
+  logic                               wr_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid_q <= 1'b0;
-      wr_class_q <= '0;
-      wr_slot_q  <= '0;
       wr_ptr_q   <= '0;
     end else begin
       wr_valid_q <= cq_wr_valid;
-      wr_class_q <= cq_wr_class;
-      wr_slot_q  <= wr_ptr_q[cq_wr_class];
       if (cq_wr_valid) begin
         wr_ptr_q[cq_wr_class] <= wr_ptr_q[cq_wr_class] + 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address and entry are read only beside wr_valid_q.
+  erb_clock_gate u_wr_gate (
+    .clk         (clk),
+    .enable      (cq_wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_class_q <= '0;
+      wr_slot_q  <= '0;
+    end else begin
+      wr_class_q <= cq_wr_class;
+      wr_slot_q  <= wr_ptr_q[cq_wr_class];
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
     wr_entry_q <= cq_wr_entry;
   end
 
@@ -91,6 +107,7 @@ module erb_cq
 
   // Capture (t+2), no logic ahead of the data flops
   logic rd_seen_q;
+  logic rd_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +119,15 @@ module erb_cq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entry is read only beside cq_rd_entry_valid.
+  erb_clock_gate u_rd_gate (
+    .clk         (clk),
+    .enable      (rd_seen_q),
+    .test_enable (scan_en),
+    .gated_clk   (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
     cq_rd_entry <= rd_data[ENTRY_W-1:0];
   end
 
