@@ -310,6 +310,7 @@ module erb
   erb_walker u_walker (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cq_avail          (cq_avail),
     .cq_rd_valid       (cq_rd_valid),
     .cq_rd_class       (cq_rd_class),

@@ -6,6 +6,7 @@ module erb_walker
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Completion queue
   input  logic [3:0][6:0]       cq_avail,
@@ -141,10 +142,22 @@ module erb_walker
   assign arriving.user       = {read_class_d2, cq_rd_entry.source};
   assign arriving.discard    = cq_rd_entry.discard;
 
-  always_ff @(posedge clk) begin
-    if (cq_rd_entry_valid) begin
-      prefetch_mem[prefetch_wr_ptr] <= arriving;
+  for (genvar slot = 0; slot < PREFETCH_DEPTH; slot++) begin : g_prefetch
+    logic    slot_clk;
+    packet_t slot_q;
+
+    erb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cq_rd_entry_valid && (prefetch_wr_ptr == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= arriving;
     end
+
+    assign prefetch_mem[slot] = slot_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,7 +278,17 @@ module erb_walker
   assign stream_free     = issue & issue_last_row;
   assign stream_pop      = issue & (stream_state == STREAM_IDLE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stream state and the row read register load only on an issue.
+  logic issue_clk;
+
+  erb_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_state   <= STREAM_IDLE;
       cell_ptr       <= '0;
@@ -274,7 +297,7 @@ module erb_walker
       cell_last_byte <= 4'd0;
       cell_left      <= '0;
       packet_user    <= '0;
-    end else if (issue) begin
+    end else begin
       cell_ptr       <= issue_ptr;
       cell_row       <= issue_row;
       cell_rows_m1   <= issue_rows_m1;
@@ -322,19 +345,13 @@ module erb_walker
     if (!rst_n) begin
       discard_busy      <= 1'b0;
       discard_ptr_valid <= 1'b0;
-      discard_ptr       <= '0;
-      discard_left      <= '0;
       discard_wait      <= 2'd0;
     end else begin
       if (discard_pop) begin
         discard_busy      <= 1'b1;
         discard_ptr_valid <= 1'b1;
-        discard_ptr       <= head.head;
-        discard_left      <= head.count_m1;
       end else if (discard_capture) begin
         discard_ptr_valid <= 1'b1;
-        discard_ptr       <= returned_next;
-        discard_left      <= discard_left - 9'd1;
       end else if (discard_go) begin
         discard_ptr_valid <= 1'b0;
         if (discard_last) begin
@@ -350,6 +367,29 @@ module erb_walker
     end
   end
 
+  // Walk position
+  logic discard_clk;
+
+  erb_clock_gate u_discard_gate (
+    .clk         (clk),
+    .enable      (discard_pop | discard_capture),
+    .test_enable (scan_en),
+    .gated_clk   (discard_clk)
+  );
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_ptr  <= '0;
+      discard_left <= '0;
+    end else if (discard_pop) begin
+      discard_ptr  <= head.head;
+      discard_left <= head.count_m1;
+    end else begin
+      discard_ptr  <= returned_next;
+      discard_left <= discard_left - 9'd1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Next-pointer requests and capture
   // --------------------------------------------------------------------------
@@ -362,26 +402,41 @@ module erb_walker
   logic [1:0] np_bank_d1;
   logic [1:0] np_bank_d2;
   logic       stream_capture;
+  logic       np_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       np_valid <= 4'd0;
-      np_cell  <= '0;
-      np_bank  <= 2'd0;
-      np_kind  <= 1'b0;
     end else begin
       np_valid <= 4'd0;
       if (stream_np) begin
         np_valid[issue_ptr[8:7]] <= 1'b1;
-        np_cell                  <= issue_ptr[6:0];
-        np_bank                  <= issue_ptr[8:7];
-        np_kind                  <= 1'b0;
       end else if (discard_np) begin
         np_valid[discard_ptr[8:7]] <= 1'b1;
-        np_cell                    <= discard_ptr[6:0];
-        np_bank                    <= discard_ptr[8:7];
-        np_kind                    <= 1'b1;
       end
+    end
+  end
+
+  erb_clock_gate u_np_gate (
+    .clk         (clk),
+    .enable      (stream_np | discard_np),
+    .test_enable (scan_en),
+    .gated_clk   (np_clk)
+  );
+
+  always_ff @(posedge np_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      np_cell <= '0;
+      np_bank <= 2'd0;
+      np_kind <= 1'b0;
+    end else if (stream_np) begin
+      np_cell <= issue_ptr[6:0];
+      np_bank <= issue_ptr[8:7];
+      np_kind <= 1'b0;
+    end else begin
+      np_cell <= discard_ptr[6:0];
+      np_bank <= discard_ptr[8:7];
+      np_kind <= 1'b1;
     end
   end
 
@@ -409,17 +464,32 @@ module erb_walker
   assign discard_capture = np_valid_d2 & np_kind_d2;
 
   // Stream capture register
+  logic link_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
-      link_next  <= '0;
-      link_bytes <= 6'd0;
     end else if (stream_capture) begin
       link_valid <= 1'b1;
-      link_next  <= returned_next;
-      link_bytes <= returned_bytes;
     end else if (issue & (stream_state == STREAM_WAIT)) begin
       link_valid <= 1'b0;
+    end
+  end
+
+  erb_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (stream_capture),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_next  <= '0;
+      link_bytes <= 6'd0;
+    end else begin
+      link_next  <= returned_next;
+      link_bytes <= returned_bytes;
     end
   end
 
@@ -428,26 +498,32 @@ module erb_walker
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid       <= 4'd0;
-      rd_addr        <= '0;
-      beat_valid     <= 1'b0;
-      beat_bank      <= 2'd0;
-      beat_last_byte <= 4'd0;
-      beat_last      <= 1'b0;
-      beat_user      <= '0;
-      ev_pkt_out     <= 1'b0;
+      rd_valid   <= 4'd0;
+      beat_valid <= 1'b0;
+      ev_pkt_out <= 1'b0;
     end else begin
       rd_valid   <= 4'd0;
       beat_valid <= issue;
       ev_pkt_out <= issue & issue_last_row & issue_last_cell;
       if (issue) begin
         rd_valid[issue_ptr[8:7]] <= 1'b1;
-        rd_addr                  <= {issue_ptr[6:0], issue_row};
-        beat_bank                <= issue_ptr[8:7];
-        beat_last_byte           <= issue_last_row ? issue_last_byte : 4'hF;
-        beat_last                <= issue_last_row & issue_last_cell;
-        beat_user                <= issue_user;
       end
+    end
+  end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr        <= '0;
+      beat_bank      <= 2'd0;
+      beat_last_byte <= 4'd0;
+      beat_last      <= 1'b0;
+      beat_user      <= '0;
+    end else begin
+      rd_addr        <= {issue_ptr[6:0], issue_row};
+      beat_bank      <= issue_ptr[8:7];
+      beat_last_byte <= issue_last_row ? issue_last_byte : 4'hF;
+      beat_last      <= issue_last_row & issue_last_cell;
+      beat_user      <= issue_user;
     end
   end
 
