@@ -341,6 +341,7 @@ module erb
   erb_egress u_egress (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rd_data        (rd_data),
     .rd_data_valid  (rd_data_valid),
     .beat_valid     (beat_valid),

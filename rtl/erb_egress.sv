@@ -6,6 +6,7 @@ module erb_egress
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // Bank read data
   input  logic [NUM_BANKS-1:0][127:0]      rd_data,
@@ -78,24 +79,38 @@ module erb_egress
   logic             capture_last;
   logic [CTX_W-1:0] capture_user;
   entry_t           capture;
+  logic             capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_valid     <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= side_d3.valid;
+    end
+  end
+
+  // The capture is read only beside capture_valid, so it loads only with a
+  // beat.
+  erb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (side_d3.valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       capture_last_byte <= 4'd0;
       capture_last      <= 1'b0;
       capture_user      <= '0;
     end else begin
-      capture_valid     <= side_d3.valid;
       capture_last_byte <= side_d3.last_byte;
       capture_last      <= side_d3.last;
       capture_user      <= side_d3.user;
     end
   end
 
-  // The bank holds its read data until the next read, so the capture runs
-  // without an enable and saves a multiplexer on every bit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     capture_data <= rd_data[side_d3.bank];
   end
 
@@ -114,10 +129,22 @@ module erb_egress
   logic       fifo_read;
   entry_t     fifo_head;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      fifo_mem[fifo_wr_ptr] <= capture;
+  for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_fifo
+    logic   slot_clk;
+    entry_t slot_q;
+
+    erb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_valid && (fifo_wr_ptr == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= capture;
     end
+
+    assign fifo_mem[slot] = slot_q;
   end
 
   // eg_tready only enables the FIFO read and the output register, to fit its
@@ -146,24 +173,40 @@ module erb_egress
   // Output register
   // --------------------------------------------------------------------------
   logic [15:0] head_keep;
+  logic        output_clk;
 
   assign head_keep = fifo_head.last ? 16'hFFFF >> ~fifo_head.last_byte : 16'hFFFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eg_tvalid <= 1'b0;
-      eg_tdata  <= '0;
-      eg_tkeep  <= '0;
-      eg_tlast  <= 1'b0;
-      eg_tuser  <= '0;
     end else if (fifo_read) begin
       eg_tvalid <= 1'b1;
-      eg_tdata  <= fifo_head.data;
-      eg_tkeep  <= head_keep;
-      eg_tlast  <= fifo_head.last;
-      eg_tuser  <= fifo_head.user;
     end else if (eg_tready) begin
       eg_tvalid <= 1'b0;
+    end
+  end
+
+  // The enable follows eg_tready by two logic levels and is timed against
+  // the gate's clock, which leads the clock of the flops.
+  erb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (fifo_read),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eg_tdata <= '0;
+      eg_tkeep <= '0;
+      eg_tlast <= 1'b0;
+      eg_tuser <= '0;
+    end else begin
+      eg_tdata <= fifo_head.data;
+      eg_tkeep <= head_keep;
+      eg_tlast <= fifo_head.last;
+      eg_tuser <= fifo_head.user;
     end
   end
 
