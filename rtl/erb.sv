@@ -366,6 +366,7 @@ module erb
     .pclk           (pclk),
     .presetn        (presetn),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),

@@ -8,6 +8,7 @@ module erb_apb
   input  logic            pclk,
   input  logic            presetn,
   input  logic            test_mode,
+  input  logic            scan_en,
   input  logic            apb_psel,
   input  logic            apb_penable,
   input  logic            apb_pwrite,
@@ -119,6 +120,10 @@ module erb_apb
   logic        resp_error;
   logic        transfer_start;
   logic        raise_request;
+  logic        read_return;
+  logic        prdata_load;
+  logic        prdata_clk;
+  logic        request_clk;
 
   assign transfer_start = apb_psel && !(apb_penable && apb_pready) && !port_waiting && !ack_port;
   assign raise_request  = transfer_start && core_ready_port;
@@ -129,7 +134,6 @@ module erb_apb
       port_waiting <= 1'b0;
       apb_pready   <= 1'b0;
       apb_pslverr  <= 1'b0;
-      apb_prdata   <= '0;
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -137,7 +141,6 @@ module erb_apb
       if (transfer_start && !core_ready_port) begin
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
-        apb_prdata  <= '0;
       end
 
       if (raise_request) begin
@@ -150,23 +153,48 @@ module erb_apb
         port_waiting <= 1'b0;
         apb_pready   <= 1'b1;
         apb_pslverr  <= 1'b1;
-        apb_prdata   <= '0;
       end else if (port_waiting && ack_port) begin
         req_n        <= 1'b1;
         port_waiting <= 1'b0;
         apb_pready   <= 1'b1;
         apb_pslverr  <= resp_error;
-        apb_prdata   <= resp_rdata;
       end
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (raise_request) begin
-      req_addr  <= apb_paddr;
-      req_write <= apb_pwrite;
-      req_wdata <= apb_pwdata[15:0];
+  // Read data
+  // Every completion loads it, with the response after an acknowledge and
+  // zero after a refusal.
+  assign read_return = port_waiting && core_ready_port && ack_port;
+  assign prdata_load = (transfer_start && !core_ready_port) || (port_waiting && (!core_ready_port || ack_port));
+
+  erb_clock_gate u_prdata_gate (
+    .clk         (pclk),
+    .enable      (prdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      apb_prdata <= '0;
+    end else begin
+      apb_prdata <= read_return ? resp_rdata : 32'd0;
     end
+  end
+
+  // Request fields
+  erb_clock_gate u_request_gate (
+    .clk         (pclk),
+    .enable      (raise_request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr  <= apb_paddr;
+    req_write <= apb_pwrite;
+    req_wdata <= apb_pwdata[15:0];
   end
 
   // ==========================================================================
@@ -300,34 +328,26 @@ module erb_apb
 
   // The response has no reset, so a core reset never disturbs a value that
   // the port side may be sampling.
-  always_ff @(posedge clk) begin
-    if (access) begin
-      resp_error <= access_error;
-      resp_rdata <= (req_write || access_error) ? 32'd0 : read_data;
-    end
+  logic response_clk;
+
+  erb_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    resp_error <= access_error;
+    resp_rdata <= (req_write || access_error) ? 32'd0 : read_data;
   end
 
+  // Credit limits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_limit <= {4{CREDIT_RESET}};
-      timeout      <= TIMEOUT_RESET;
-      max_cells    <= MAX_CELLS_RESET;
     end else if (write_enable) begin
       case (req_addr)
-        ADDR_TIMEOUT: begin
-          if ((req_wdata[15:0] != 16'd0) && (req_wdata[15:0] < 16'd16)) begin
-            timeout <= 16'd16;
-          end else begin
-            timeout <= req_wdata[15:0];
-          end
-        end
-        ADDR_MAX_CELLS: begin
-          if (req_wdata[8:0] == 9'd0) begin
-            max_cells <= 9'd1;
-          end else begin
-            max_cells <= req_wdata[8:0];
-          end
-        end
         ADDR_CREDIT_LIMIT,
         ADDR_CREDIT_LIMIT + 12'h004,
         ADDR_CREDIT_LIMIT + 12'h008,
@@ -337,6 +357,46 @@ module erb_apb
         default: begin
         end
       endcase
+    end
+  end
+
+  // Timeout
+  logic timeout_clk;
+
+  erb_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (write_enable && (req_addr == ADDR_TIMEOUT)),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout <= TIMEOUT_RESET;
+    end else if ((req_wdata[15:0] != 16'd0) && (req_wdata[15:0] < 16'd16)) begin
+      timeout <= 16'd16;
+    end else begin
+      timeout <= req_wdata[15:0];
+    end
+  end
+
+  // Length limit
+  logic max_cells_clk;
+
+  erb_clock_gate u_max_cells_gate (
+    .clk         (clk),
+    .enable      (write_enable && (req_addr == ADDR_MAX_CELLS)),
+    .test_enable (scan_en),
+    .gated_clk   (max_cells_clk)
+  );
+
+  always_ff @(posedge max_cells_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_cells <= MAX_CELLS_RESET;
+    end else if (req_wdata[8:0] == 9'd0) begin
+      max_cells <= 9'd1;
+    end else begin
+      max_cells <= req_wdata[8:0];
     end
   end
 
@@ -354,13 +414,25 @@ module erb_apb
   end
 
   for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        count_clk;
+    logic [31:0] count_q;
+
+    erb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (event_pulse[index]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        event_count[index] <= '0;
-      end else if (event_pulse[index]) begin
-        event_count[index] <= event_count[index] + 32'd1;
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign event_count[index] = count_q;
   end
 
 endmodule
