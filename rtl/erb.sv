@@ -255,6 +255,7 @@ module erb
   erb_append u_append (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pf_valid       (pf_valid),
     .pf_ctx         (pf_ctx),
     .app_valid      (app_valid),
@@ -293,6 +294,7 @@ module erb
   erb_cq u_cq (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cq_wr_valid       (cq_wr_valid),
     .cq_wr_class       (cq_wr_class),
     .cq_wr_entry       (cq_wr_entry),
@@ -310,6 +312,7 @@ module erb
   erb_walker u_walker (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cq_avail          (cq_avail),
     .cq_rd_valid       (cq_rd_valid),
     .cq_rd_class       (cq_rd_class),
@@ -340,6 +343,7 @@ module erb
   erb_egress u_egress (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rd_data        (rd_data),
     .rd_data_valid  (rd_data_valid),
     .beat_valid     (beat_valid),
@@ -364,6 +368,7 @@ module erb
     .pclk           (pclk),
     .presetn        (presetn),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
