@@ -133,40 +133,51 @@ partial.
 =======
 
 The units and their sizes are listed in the following table. All units are written at full size. The
-Cells column gives the synthesized logic cells of each unit at 96 cells a bank, without buffers and
-ties, from the synthesis of commit 5c274db.
+cells columns give the synthesized logic cells of each unit at 96 cells a bank, without buffers and
+ties. Each unit is synthesized alone, as its own top, with the script, libraries and mapping of the
+flow, for release 1.0 (commit ``cd74ce1``) and release 1.1, which gates the top's clocks (section
+11.3). The bank's units are the same in both releases.
 
-================  ========  ==============================================================  ======
-Unit              Level     Function                                                        Cells
-================  ========  ==============================================================  ======
-erb_rx (x4)       erb       framing, CRC-32 check, header decode, context prefetch, 32 to   11,349
-                            128-bit row assembly
+================  ========  ==========================================================  =======  =======
+Unit              Level     Function                                                    1.0      1.1
+================  ========  ==========================================================  =======  =======
+erb_rx (x4)       erb       framing, CRC-32 check, header decode, context prefetch,     10,668   6,924
+                            32 to 128-bit row assembly
 
-erb_alloc         erb       bank allocator and credit manager                               2,039
+erb_alloc         erb       bank allocator and credit manager                           2,023    2,023
 
-erb_xbar          erb       4x4 row-write crossbar with round-robin at each bank            2,812
+erb_xbar          erb       4x4 row-write crossbar with round-robin at each bank        3,359    3,092
 
-erb_append        erb       context pipeline, context valid bits, link writes, completion   6,414
-                            entries, sequence and length checks, timeout scanner
+erb_append        erb       context pipeline, context valid bits, link writes,          5,276    4,616
+                            completion entries, sequence and length checks, timeout
+                            scanner
 
-erb_cq            erb       completion queue, four class rings in one SRAM                  836
+erb_cq            erb       completion queue, four class rings in one SRAM              834      839
 
-erb_walker        erb       class scheduler, completion prefetch, chain walk, cell frees,   1,454
-                            discard walks
+erb_walker        erb       class scheduler, completion prefetch, chain walk, cell      1,464    1,042
+                            frees, discard walks
 
-erb_egress        erb       AXI4-Stream output stage with an 8-beat FIFO                    6,709
+erb_egress        erb       AXI4-Stream output stage with an 8-beat FIFO                6,702    3,636
 
-erb_apb           erb       APB3 slave, clock-domain handshake, registers and counters      4,479
+erb_apb           erb       APB3 slave, clock-domain handshake, registers and           4,581    3,899
+                            counters
 
-erb_bank_write    erb_bank  row writes on SRAM port A                                       139
+erb_bank_write    erb_bank  row writes on SRAM port A                                   139      139
 
-erb_bank_read     erb_bank  row reads on SRAM port B, capture at the SRAM outputs           141
+erb_bank_read     erb_bank  row reads on SRAM port B, capture at the SRAM outputs       141      141
 
-erb_bank_link     erb_bank  link memory in flip-flops, 96 entries of next pointer and       4,785
+erb_bank_link     erb_bank  link memory in flip-flops, 96 entries of next pointer and   4,783    4,783
                             next byte count
 
-erb_bank_free     erb_bank  free list, a FIFO of cell indices, reset full, two push ports   2,765
-================  ========  ==============================================================  ======
+erb_bank_free     erb_bank  free list, a FIFO of cell indices, reset full, two push     2,753    2,753
+                            ports
+================  ========  ==========================================================  =======  =======
+
+In the flat synthesis of the level, the top has 32,857 logic cells in release 1.0 and 23,192 in
+release 1.1, with 6,343 flip-flops in both and 121 clock gates in release 1.1. Flattening merges
+logic across the units' ports, so the sums of the columns lie above the flat figures. The comparison
+with the plan below is that of release 1.0, from the synthesis of commit ``5c274db``, whose
+per-unit counts were taken with another script and differ slightly from the columns above.
 
 SRAMs, clock gates and synchronizers are used only through the wrappers ``erb_sram_2p``,
 ``erb_clock_gate``, ``erb_sync`` and ``erb_reset_sync``. Ties, clock buffers and repair add about
@@ -1160,7 +1171,82 @@ SRAM clock pins ahead, after the pads    1.60 ns     0.80 ns     C6
 Floor of that offset                     0.8 ns      0.35 ns     section 4.4
 =======================================  ==========  ==========  ==========
 
-11.3 Scan
+11.3 Clock Gates at the Top
+---------------------------
+
+Every register group of eight or more flip-flops at the top that loads under one enable takes its
+clock from ``erb_clock_gate``, as the bank's registers do. The gate's enable is the group's load
+condition and its test enable is ``scan_en``, so every gate passes the clock in shift mode and every
+flip-flop stays on its chain. Narrower groups keep an ordinary load enable, which synthesis builds
+as a multiplexer in front of the flip-flop. Registers on ``pclk`` are gated by ``pclk`` gates in the
+register port. The gates and flip-flops of each unit are given in the following table, counted on
+the RTL as Yosys reads it, flattened, after ``proc`` and ``opt_dff`` and before mapping (so
+synthesis later merges a few equal flip-flops).
+
+================  =====  ==========  ===============  ===========  ===================================
+Unit              Gates  Flip-flops  With             Every cycle  Gated groups
+                         gated       multiplexer
+================  =====  ==========  ===============  ===========  ===================================
+erb_rx (x4)       56     1,884       80               188          row slots, staging words, CRC
+                                                                   value, header fields, cell and
+                                                                   row pointers, drop queue entries
+
+erb_alloc         0      0           54               133
+
+erb_xbar          4      548         8                4            bank write registers
+
+erb_append        22     601         288              61           five context copies, context
+                                                                   capture, context and completion
+                                                                   write registers, append requests,
+                                                                   prefetch contexts, time base
+
+erb_cq            2      70          50               32           entry write and read registers
+
+erb_walker        8      211         23               36           prefetch entries, stream state,
+                                                                   discard position, next-pointer
+                                                                   request, link capture
+
+erb_egress        10     1,437       7                55           FIFO entries, capture and output
+                                                                   registers
+
+erb_apb           19     567         6                30           request fields and read data
+                                                                   (pclk), response, TIMEOUT,
+                                                                   MAX_CELLS, event counters
+
+erb_reset_sync    0      0           0                2
+
+erb, all          121    5,318       516              541
+================  =====  ==========  ===============  ===========  ===================================
+
+In release 1.0, 4,780 of the top's flip-flops loaded through a multiplexer and all were clocked in
+every cycle. Nine of the walker's gated flip-flops keep a multiplexer for a second source. Each
+receive port's input word (32 bits) loads in every cycle, because its only enable would be the
+fabric input ``fabN_valid``. Four register groups that loaded in every cycle now load only beside
+their valid, since nothing reads them otherwise: the crossbar's bank write registers
+(``wr_valid``), the append engine's context capture and write registers, the completion queue's
+entry registers and the egress capture register.
+
+The gate's latch closes at the rising edge at its own clock pin, which the tree reaches ahead of the
+gate's flip-flops by the delay of the gated subtree. An enable path therefore has the period, less
+the setup uncertainty (0.25 ns), the gate's setup and that lead, where a data path to one of its
+flip-flops has the period less the uncertainty and the flip-flop's setup. Every enable starts at a
+register, apart from the egress output gate, whose enable follows ``eg_tready`` by four cells, and the
+register port's request and read-data gates, whose enables follow ``apb_psel`` and ``apb_penable``
+by two to four cells. The deepest enables are those of the receive ports' head and spare pointers
+(19 to 22 cells through the crossbar's round-robin) and of the timeout scanner's next context (23
+cells through the idle compare). Sign-off times every gate's enable as a clock gating check at both
+corners, in both modes.
+
+Asynchronous resets act on the flip-flops directly, so a closed gate never holds a flip-flop out of
+reset. A gated register without reset keeps its value through a reset, and its enable comes from
+registers that the reset clears, so it stays closed until they load again. Nothing reads such a
+register before its valid rises, and that valid rises only with a load. The register port's read
+data gate opens for every completion, so an access refused while the core is in reset still returns
+zero with ``pslverr``. Its request fields still load in the up to two ``pclk`` cycles before the
+core's reset reaches the port, and the core's response registers still load for up to two ``clk``
+cycles after ``presetn`` asserts, both as in release 1.0.
+
+11.4 Scan
 ---------
 
 Full scan gives each bank two chains and the top three on ``clk`` and one on ``pclk``. Chains are
