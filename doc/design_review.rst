@@ -188,6 +188,36 @@ B2   A header that a port refuses,       moderate  The refused header spends its
      core reset.
 ===  ==================================  ========  ==============================  ==============================
 
+Release 1.1 gates the top's clocks and derives the outline again. That change was reviewed in the
+same way, through ordinary traffic, each reset alone and in mid-access, the register port's
+crossing, the change to shift mode and back, the four-state check, equivalence and the timing at the
+gates, with no failing case in the clock gating. Two findings concern the outline, as the following
+table gives.
+
+===  ==================================  ========  ==============================  ==============================
+ID   Failing case                        Severity  Fix                             Cover
+===  ==================================  ========  ==============================  ==============================
+R13  The floorplan's quadratic cannot    serious   The stack and the band set the  The release's floorplan
+     shrink the die while the band                 outline, and the band is        records in runs/runs.rst
+     holds the context SRAMs. The                  derived again from the rows     (band rows, die and strips
+     stack (2,173.5 um) and the band               its flops need after gating,    before and after), and the
+     (211.9 um) set a floor of 2,385.4             each row 3.78 um of die         strip row in signoff/pending
+     um, above the quadratic's root                height.                         with its new figure.
+     for 560,000 um2 of cells (2,196.7
+     um), so the die stays 3,595.2 x
+     2,396.5 um and the strips start
+     near 33%.
+
+R14  A 3:2 die of 7.8 mm2 leaves about   moderate  The estimate and the assumed    None beyond R13's record.
+     99 um under the stack, less than              routing gain were taken out of
+     a context SRAM, so that figure                the plan. A floorplan with the
+     needs the context SRAMs in the                context SRAMs in a strip would
+     west strip, whose SRAM column                 be an attempt of its own,
+     blocked Metal2 and Metal4 for                 aimed at that cause.
+     about 1,100 north-south nets in
+     runs P10 and P13.
+===  ==================================  ========  ==============================  ==============================
+
 2 Open Items
 ============
 

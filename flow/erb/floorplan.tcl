@@ -58,7 +58,14 @@ lassign [size_of $queue_sram] sram_width sram_height
 # Each cell is counted to the strip whose ports it reaches first, walking the
 # netlist from the ports on either side (fabric, register port, bank write
 # side and context SRAMs to the west; egress, bank read side and queue SRAM
-# to the east). Clock, reset and test nets are not walked.
+# to the east). Clock, reset and test nets are not walked, and neither are
+# the gated clocks behind the clock gates.
+set gated_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate} {
+    dict set gated_clocks [[$inst findITerm GCLK] getNet] $inst
+  }
+}
 set side {}
 set front {west {} east {}}
 foreach bterm [$block getBTerms] {
@@ -103,7 +110,7 @@ while {[llength [dict get $front west]] || [llength [dict get $front east]]} {
     foreach net [dict get $front $strip] {
       if {$net eq "NULL" || [dict exists $walked $net]} continue
       dict set walked $net 1
-      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64 || [dict exists $gated_clocks $net]} continue
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[dict exists $side $inst] || [[$inst getMaster] isBlock]} continue
@@ -117,6 +124,20 @@ while {[llength [dict get $front west]] || [llength [dict get $front east]]} {
     }
   }
   set front $next
+}
+
+# A clock gate goes to the strip of most of its flops. Walked from its
+# enable, the gate of an event counter went east with the walker, and its
+# clock net then crossed the bank stack to the counter in the west.
+dict for {net gate} $gated_clocks {
+  set votes {west 0 east 0}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $gate && [dict exists $side $inst]} {
+      dict incr votes [dict get $side $inst]
+    }
+  }
+  dict set side $gate [expr {[dict get $votes east] > [dict get $votes west] ? "east" : "west"}]
 }
 
 set west_cells {}

@@ -73,10 +73,15 @@ set tns [sta::total_negative_slack_cmd max]
 # The router writes no report when nothing overflows.
 set_routing_adjustments
 file delete -force $out/place_congestion.rpt
-global_route -allow_congestion -congestion_report_file $out/place_congestion.rpt
 set overflow 0
 set congested 0
-if {[file exists $out/place_congestion.rpt]} {
+if {[catch {global_route -allow_congestion -congestion_report_file $out/place_congestion.rpt} message]} {
+  # The estimate is a report only, and the grt stage routes in full. A
+  # router fault here is written as such, never as zero overflow.
+  utl::warn FLW 161 "congestion estimate stopped: $message"
+  set overflow "not estimated"
+  set congested "not estimated"
+} elseif {[file exists $out/place_congestion.rpt]} {
   set channel [open $out/place_congestion.rpt]
   foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
     incr overflow $value
@@ -114,7 +119,7 @@ puts $channel [format "%-24s %12.3f" "worst slack ns" [expr {$wns * 1e9}]]
 puts $channel [format "%-24s %12.3f" "total negative ns" [expr {$tns * 1e9}]]
 puts $channel [format "%-24s %12.0f" "cell area um2" $area]
 puts $channel [format "%-24s %12s" "placement faults" $violations]
-puts $channel [format "%-24s %12d" "routing overflow" $overflow]
-puts $channel [format "%-24s %12d" "congested cells" $congested]
+puts $channel [format "%-24s %12s" "routing overflow" $overflow]
+puts $channel [format "%-24s %12s" "congested cells" $congested]
 close $channel
 puts [exec cat $out/place_summary.txt]
