@@ -25,6 +25,7 @@ lib_tcl   := flow/lib/kit.tcl flow/lib/open.tcl
 cell_gds  := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 sram_gds  := $(foreach words,512 256,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(words)x32_c2_bm_bist.gds)
 sdc_files  = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+fill_files = flow/$(1)/fill.tcl flow/lib/fill.json
 
 # The top reads the bank through its abstract and timing views, written
 # from this bank stage.
@@ -125,7 +126,7 @@ $(BUILD)/$(1)/fix.hash: $(BUILD)/$(1)/route.odb flow/lib/fix.tcl flow/$(1)/setup
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.hash
 	$$(call openroad_stage,$(1),fix)
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/fix.odb flow/lib/finish.tcl flow/$(1)/setup.tcl $(lib_tcl) $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/fix.odb flow/lib/finish.tcl flow/$(1)/setup.tcl $(call fill_files,$(1)) $(lib_tcl) $(call sdc_files,$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
@@ -176,7 +177,7 @@ check-floorplan-erb: $(BUILD)/erb_bank/floorplan.odb
 # ----------------------------------------------------------------------------
 # Bank views for the top
 # ----------------------------------------------------------------------------
-$(BUILD)/erb_bank/views.hash: $(BUILD)/erb_bank/$(BANK_VIEW).odb flow/lib/views.tcl flow/lib/kit.tcl constraints/erb_bank_func.sdc FORCE
+$(BUILD)/erb_bank/views.hash: $(BUILD)/erb_bank/$(BANK_VIEW).odb flow/lib/views.tcl flow/lib/kit.tcl flow/erb_bank/fill.tcl constraints/erb_bank_func.sdc FORCE
 	$(stamp)
 
 $(bank_views) &: $(BUILD)/erb_bank/views.hash
@@ -194,7 +195,7 @@ $(bank_views) &: $(BUILD)/erb_bank/views.hash
 HANDOFF ?= $(BUILD)/handoff
 top_views := $(BUILD)/erb/erb.lef $(foreach corner,slow typ fast,$(BUILD)/erb/erb_$(corner).lib)
 
-$(BUILD)/erb/views.hash: $(BUILD)/erb/final.odb flow/lib/views.tcl flow/lib/kit.tcl constraints/erb_func.sdc FORCE
+$(BUILD)/erb/views.hash: $(BUILD)/erb/final.odb flow/lib/views.tcl flow/lib/kit.tcl flow/erb/fill.tcl constraints/erb_func.sdc FORCE
 	$(stamp)
 
 $(top_views) &: $(BUILD)/erb/views.hash
@@ -287,7 +288,7 @@ $(ECO)/$(1)/fix.hash: $(ECO)/$(1)/route.odb flow/lib/fix.tcl flow/$(1)/setup.tcl
 $(ECO)/$(1)/fix.odb: $(ECO)/$(1)/fix.hash
 	$$(call eco_stage,$(1),fix)
 
-$(ECO)/$(1)/final.hash: $(ECO)/$(1)/fix.odb flow/lib/finish.tcl flow/$(1)/setup.tcl $(lib_tcl) $(call sdc_files,$(1)) FORCE
+$(ECO)/$(1)/final.hash: $(ECO)/$(1)/fix.odb flow/lib/finish.tcl flow/$(1)/setup.tcl $(call fill_files,$(1)) $(lib_tcl) $(call sdc_files,$(1)) FORCE
 	$$(stamp)
 
 $(ECO)/$(1)/final.odb: $(ECO)/$(1)/final.hash
@@ -299,7 +300,7 @@ $(ECO)/$(1)/gds.hash: $(ECO)/$(1)/final.odb flow/lib/gds.sh $(3) FORCE
 $(ECO)/$(1)/final.gds: $(ECO)/$(1)/gds.hash
 	FLOW_HOME=$(late_home) flow/lib/gds.sh $(1) $(ECO) $(cell_gds) $(3)
 
-$(ECO)/$(1)/views.hash: $(ECO)/$(1)/final.odb flow/lib/views.tcl flow/lib/kit.tcl constraints/$(1)_func.sdc FORCE
+$(ECO)/$(1)/views.hash: $(ECO)/$(1)/final.odb flow/lib/views.tcl flow/lib/kit.tcl flow/$(1)/fill.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 
 $(ECO)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(ECO)/$(1)/$(1)_$(corner).lib) &: $(ECO)/$(1)/views.hash

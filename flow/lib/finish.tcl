@@ -6,42 +6,94 @@ read_db $out/fix.odb
 set_routing_rc
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
-density_fill -rules $platform_dir/fill.json
+# The fill tool keeps its distance from wires, vias and cell shapes, but
+# this release of it passes over fill obstructions and the level's own pin
+# shapes. Each keep-out below is therefore drawn as a special wire of a
+# scratch net, which is removed once the fill is laid.
+source flow/$level/fill.tcl
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set keepout [odb::dbNet_create $block fill_keepout]
+$keepout setSpecial
+set keepout_wire [odb::dbSWire_create $keepout ROUTED]
 
-# A hardened block brings its own fill on the layers that its abstract
-# leaves open, and the level's fill laid over it overlapped and crowded
-# that fill (TM1Fil and TM2Fil in the top's DRC). A level that sets
-# block_fill_layers takes its own fill on those layers off each block and
-# off a margin round it.
-if {[info exists block_fill_layers]} {
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round($block_fill_margin * $dbu)}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+proc keep_out {layer x1 y1 x2 y2} {
+  odb::dbSBox_create $::keepout_wire $layer $x1 $y1 $x2 $y2 NONE
+}
+
+# Pins
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      keep_out [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
   }
-  set removed 0
-  foreach fill [$block getFills] {
-    if {[[$fill getTechLayer] getName] ni $block_fill_layers} continue
-    set rect [$fill getRect]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
-        odb::dbFill_destroy $fill
-        incr removed
-        break
+}
+
+# Lanes
+# A level whose wires the level above crosses keeps its fill on that layer
+# in one lane beside each strap of one net, and its abstract obstructs the
+# lanes. The rest of the layer is kept out.
+if {[info exists fill_lane_layer]} {
+  set layer [$tech findLayer $fill_lane_layer]
+  set width [expr {round($fill_lane_width * $dbu)}]
+  set edges {}
+  foreach swire [[$block findNet $fill_lane_net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+        lappend edges [$wire xMax]
       }
     }
   }
-  puts "fill shapes taken off the blocks: $removed"
+  set from [$die xMin]
+  foreach edge [lsort -integer -unique $edges] {
+    keep_out $layer $from [$die yMin] $edge [$die yMax]
+    set from [expr {$edge + $width}]
+  }
+  keep_out $layer $from [$die yMin] [$die xMax] [$die yMax]
+}
+
+# Straps of the level above
+# The rows where the level above lays its straps across this one are kept
+# out, so that this level's fill stays clear of them wherever it is placed.
+if {[info exists chip_strap_layer]} {
+  set layer [$tech findLayer $chip_strap_layer]
+  set pitch [expr {round($chip_strap_pitch * $dbu)}]
+  set half [expr {round($chip_strap_width * $dbu / 2)}]
+  for {set centre [expr {[$die yMin] + round($chip_strap_offset * $dbu)}]} \
+      {$centre - $half < [$die yMax]} {incr centre $pitch} {
+    keep_out $layer [$die xMin] [expr {max($centre - $half, [$die yMin])}] \
+      [$die xMax] [expr {min($centre + $half, [$die yMax])}]
+  }
+}
+
+# Hardened blocks
+# A block carries its own fill, so the level keeps its fill off each block
+# on the layers of block_fill_layers.
+if {[info exists block_fill_layers]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach name $block_fill_layers {
+      keep_out [$tech findLayer $name] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+density_fill -rules $fill_rules
+
+odb::dbNet_destroy $keepout
+set counts {}
+foreach fill [$block getFills] {
+  dict incr counts [[$fill getTechLayer] getName]
+}
+dict for {name count} $counts {
+  puts [format "fill shapes on %-10s %8d" $name $count]
 }
 global_connect
 

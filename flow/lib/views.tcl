@@ -8,6 +8,7 @@ set out    $::env(OUT)
 set corner $::env(CORNER)
 source flow/lib/kit.tcl
 source flow/$level/setup.tcl
+source flow/$level/fill.tcl
 set_thread_count $::env(THREADS)
 
 read_lef $tech_lef
@@ -130,9 +131,32 @@ if {$corner eq "slow"} {
   # The supply straps above the routing layers are the level's only shapes
   # on their layer, and the abstract gives them as pins. Their layer is left
   # out of the obstruction, so that the top can route across the block
-  # between the straps.
+  # between the straps. The level's fill lanes on that layer
+  # (flow/$level/fill.tcl) are obstructed instead.
   set tech [ord::get_db_tech]
   if {[[$tech findLayer $supply_pins] getRoutingLevel] > [[$tech findLayer $max_routing_layer] getRoutingLevel]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set lanes {}
+    if {[info exists fill_lane_layer] && $fill_lane_layer eq $supply_pins} {
+      set layer [$tech findLayer $fill_lane_layer]
+      set edges {}
+      foreach swire [[$block findNet $fill_lane_net] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+            lappend edges [$wire xMax]
+          }
+        }
+      }
+      foreach edge [lsort -integer -unique $edges] {
+        lappend lanes [format "RECT %.3f %.3f %.3f %.3f ;" \
+          [expr {($edge - [$die xMin]) / double($dbu)}] 0.0 \
+          [expr {($edge - [$die xMin]) / double($dbu) + $fill_lane_width}] \
+          [expr {([$die yMax] - [$die yMin]) / double($dbu)}]]
+      }
+    }
+
     set channel [open $out/$design.lef]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -140,9 +164,15 @@ if {$corner eq "slow"} {
     set in_obs 0
     set dropping 0
     foreach line $lines {
-      if {[regexp {^\s*OBS\s*$} $line]} {
+      if {[regexp {^(\s*)OBS\s*$} $line match indent]} {
         set in_obs 1
       } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        if {[llength $lanes]} {
+          lappend kept "$indent  LAYER $supply_pins ;"
+          foreach rect $lanes {
+            lappend kept "$indent    $rect"
+          }
+        }
         set in_obs 0
         set dropping 0
       } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line match layer]} {
