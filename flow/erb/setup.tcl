@@ -55,7 +55,11 @@ set metal5_pitch      40.0
 set topmetal1_width   4.0
 set topmetal1_pitch   50.4
 set topmetal2_width   6.0
-set topmetal2_pitch   50.4
+# The straps cross the banks on the rows that the banks keep free of fill
+# (flow/erb_bank/fill.tcl): one every 26.1 um, which divides the banks'
+# spacing of 548.1 um, and 13.05 um above each bank's south edge.
+set topmetal2_pitch   52.2
+set block_strap_offset 13.05
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -124,11 +128,6 @@ set rc_factors {
   slow {1.17 1.10 1.15}
   fast {1.00 0.88 0.88}
 }
-
-# The banks fill their own TopMetal1 and TopMetal2, and the filler rules
-# ask for 3 um between fill shapes.
-set block_fill_layers {TopMetal1 TopMetal2}
-set block_fill_margin 3.0
 
 # Diodes at the partition edge: "inputs" beside the first gate of each input,
 # "block_loads" beside each gate that a hardened block drives

@@ -27,8 +27,37 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width \
   -pitch $topmetal1_pitch -offset [expr {$topmetal1_pitch / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 if {$supply_pins eq "TopMetal2"} {
+  set strap_offset [expr {$topmetal2_pitch / 2}]
+
+  # Strap rows over the blocks
+  # A block keeps the rows of these straps free of its own fill, counted
+  # from its south edge. Every block must therefore stand a whole number of
+  # strap spacings from the first, and the offset follows the first.
+  if {[info exists block_strap_offset]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set spacing [expr {round($topmetal2_pitch * $dbu / 2)}]
+    set rows {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend rows [[$inst getBBox] yMin]
+      }
+    }
+    set first [lindex [lsort -integer $rows] 0]
+    foreach row $rows {
+      if {($row - $first) % $spacing} {
+        utl::error FLW 151 "a block stands off the TopMetal2 strap rows of the first"
+      }
+    }
+    set origin [[$block getCoreArea] yMin]
+    set strap_offset [expr {(($first + round($block_strap_offset * $dbu) - $origin) % $spacing) / double($dbu)}]
+    if {$strap_offset < $topmetal2_width} {
+      set strap_offset [expr {$strap_offset + $spacing / double($dbu)}]
+    }
+  }
+
   add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width \
-    -pitch $topmetal2_pitch -offset [expr {$topmetal2_pitch / 2}]
+    -pitch $topmetal2_pitch -offset $strap_offset
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 
