@@ -77,7 +77,7 @@ if {[info exists chip_strap_layer]} {
 # on the layers of block_fill_layers.
 if {[info exists block_fill_layers]} {
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![dict exists $hard_blocks [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     foreach name $block_fill_layers {
       keep_out [$tech findLayer $name] [$box xMin] [$box yMin] [$box xMax] [$box yMax]

@@ -39,7 +39,7 @@ if {$supply_pins eq "TopMetal2"} {
     set spacing [expr {round($topmetal2_pitch * $dbu / 2)}]
     set rows {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
+      if {[dict exists $hard_blocks [[$inst getMaster] getName]]} {
         lappend rows [[$inst getBBox] yMin]
       }
     }
