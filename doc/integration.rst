@@ -109,12 +109,15 @@ levels checks that the shares of each boundary cycle add up.
 The block's supply pins are TopMetal2 straps that run east to west over the whole die, as the
 following table gives. TopMetal2 is chip power, and the chip's grid joins these straps.
 
-=========  ======  ======  ========  ==============================================
-Net        Straps  Width   Pitch     Extent
-=========  ======  ======  ========  ==============================================
-VDD        47      6 um    50.4 um   1.92 to 3,593.28 um from the west edge
-VSS        47      6 um    50.4 um   the same, 25.2 um from the VDD straps
-=========  ======  ======  ========  ==============================================
+=========  ======  ========  ==========================================================
+Net        Width   Pitch     Extent
+=========  ======  ========  ==========================================================
+VDD        6 um    52.2 um   1.92 um from the west edge to 1.92 um from the east edge
+VSS        6 um    52.2 um   the same, 26.1 um from the VDD straps
+=========  ======  ========  ==========================================================
+
+The straps cross each bank 13.05 um above its south edge and every 26.1 um from there, on the
+rows that the bank keeps free of its own TopMetal2 fill.
 
 The static IR drop inside the block is limited to 3% per rail, shared as 1.5% in the bank, measured
 from its TopMetal1 pins, and 1.5% at the top, measured from its TopMetal2 pins to the bank pins and
@@ -124,8 +127,9 @@ share that the chip's budget gives it.
 
 The block uses every routing layer over its outline. Its abstract obstructs Metal1 to TopMetal1
 over the whole outline and leaves TopMetal2 open between the straps, but the GDS holds the block's
-metal fill there. Chip signals must not be routed over the block on any layer, and the chip's
-TopMetal2 fill must be kept off the outline, because it would crowd the block's fill.
+metal fill there. The block's GDS meets the kit's density rules on every layer by itself, so the
+chip must put no fill inside the outline, on any layer. Chip signals must not be routed over the
+block on any layer.
 
 6 Hardened Bank
 ===============
@@ -176,12 +180,14 @@ Supply pins    54 VDD and 55 VSS straps on TopMetal1, 4 um wide, running north t
                a 50.4 um pitch and the two nets 25.2 um apart
 
 Obstructions   Metal1 to Metal5 over the whole outline up to 525.64 um, where the bank's shapes end,
-               and none on TopMetal1
+               and on TopMetal1 a 14 um fill lane east of each VDD strap, over the whole height
 =============  =====================================================================================
 
 The west and east pins stand beside the logic band under the SRAM row, so no wire crosses an SRAM.
-Between two straps 21.2 um of TopMetal1 is left open, where the top routes north and south across
-the banks. The abstract after the ECO has the same outline, pins and pin order.
+Between two straps 21.2 um of TopMetal1 is left open, or 7.2 um beside a fill lane, where the top
+routes north and south across the banks. The bank's TopMetal2 holds only its fill, which the abstract
+does not show, in the rows between the top's straps of section 5. The abstract after the ECO has
+the same outline, pins, pin order and lanes.
 
 7 Hand-off Views
 ================

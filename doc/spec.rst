@@ -1029,10 +1029,11 @@ register port from the south-west corner and then the clocks, resets and test po
 
 The bank routes its signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1, and Metal1
 carries the cell rails at both levels. The bank's abstract obstructs Metal1 to Metal5 over its whole
-outline. On TopMetal1 it holds only the bank's supply straps (4 um wide at a 50.4 um pitch), which
-stand in it as pins, so the top can route north and south across the banks on TopMetal1 between
-the straps, and otherwise routes around them through the channels, the band and the
-strips. The global router keeps part of each layer back for the detailed router, as the following
+outline. On TopMetal1 it holds the bank's supply straps (4 um wide at a 50.4 um pitch), which
+stand in it as pins, and the bank's fill lanes of section 12.5, which it obstructs. The top can
+route north and south across the banks on TopMetal1 between them, and otherwise routes around them
+through the channels, the band and the strips. The lanes leave the top about 10 of the 16 tracks
+that each pair of straps had. The global router keeps part of each layer back for the detailed router, as the following
 table gives.
 
 ==========  ========  ========
@@ -1062,7 +1063,10 @@ has no saved global route, and detailed routing has not run.
 The bank routes on Metal1 to Metal5. Its grid uses Metal5 straps across the SRAMs' Metal4 supply
 pins and TopMetal1 straps, which are the bank's supply pins. The top also routes on TopMetal1, and
 its TopMetal2 straps run east to west over the whole die as chip power and join the banks' TopMetal1
-pins. The context SRAMs stand upright in the band and take Metal5 straps, like the bank's, at a 40 um
+pins. The TopMetal2 straps are 6 um wide and 26.1 um apart (a pitch of 52.2 um for each net), and
+their offset is taken from the lowest bank, so that they cross every bank on the rows that it keeps
+free of fill (section 12.5). This needs the banks to stand a whole number of strap spacings apart,
+which holds for 548.1 um (21 spacings), and the grid stage stops otherwise. The context SRAMs stand upright in the band and take Metal5 straps, like the bank's, at a 40 um
 pitch for each net, since every strap takes most of Metal5 over the SRAM from the global router. The
 queue SRAM is turned, so its Metal4 supply bars lie flat and TopMetal1 straps above it take the
 vias. TopMetal1 is kept out of the bank column while the top's grid is built, because the chip grid
@@ -1338,6 +1342,90 @@ Delay cells from hold repair in the bank  231         S4
 ========================================  ==========  ======
 
 The delay cells are ``sg13g2_dlygate4sd3_1``, which the late kit bans.
+
+12.5 Metal Fill
+---------------
+
+The block carries its own metal fill and the chip fills nothing inside its outline, so the GDS of
+each level must meet the kit's density rules by itself on every layer that the level owns. The
+rules of the kit's density deck are given in the following table. A window is 800 x 800 um, clipped
+to the outline, and steps by 400 um, so the bank is judged in six windows of its full height.
+
+==========================  ==========  ==========  ==============  ==============
+Layer                       Global min  Global max  Window min      Window max
+==========================  ==========  ==========  ==============  ==============
+Activ                       35%         55%         25%             65%
+GatPoly                     15%
+Metal1 to Metal5            35%         60%         25%             75%
+TopMetal1, TopMetal2        25%         70%
+==========================  ==========  ==========  ==============  ==============
+
+The deck makes no exception for an empty layer, whose density of 0 fails the global minimum. The
+bank must therefore fill TopMetal2, although it routes nothing there and the top's straps cross
+it, and TopMetal1, where its own straps cover only 15.9%. The front-end layers come from the cells,
+the SRAMs and the filler cells, and are not filled.
+
+The ``final`` stage fills after the post-route repair with the project's rules in
+``flow/lib/fill.json``, as the following table gives. Shapes are tried from the largest, with the
+longer side along the layer's routing direction. The spacings meet the kit's filler rules (shapes
+of at most 5 um on Metal1 to Metal5 and of 5 to 10 um on the top metals, 0.42 um from other metal
+and 0.42 um apart, and 3 um for the top metals).
+
+==========  ====================================  ===========  ==============
+Layer       Shapes (um)                           Fill apart   From other
+                                                               metal
+==========  ====================================  ===========  ==============
+Metal1      5 x 2.2, 2.4 x 2.2, 1.2 x 1.2         0.6 um       0.5 um
+Metal2      5 x 5, 5 x 4, 5 x 3, 5 x 2, 3 x 1.5,  0.6 um       1.2 um
+            2 x 1
+Metal3      the same                              0.6 um       0.8 um
+Metal4      the same                              0.6 um       2.0 um
+Metal5      the same                              0.6 um       1.5 um
+TopMetal1   10 x 10, 8 x 10, 5 x 10               3.0 um       3.0 um
+TopMetal2   10 x 10, 10 x 5                       3.0 um       3.0 um
+==========  ====================================  ===========  ==============
+
+On Metal1 the 0.5 um leaves a 2.2 um row of fill between the rails of filler cells, where the
+kit's stock rules (1 um) left none and the bank reached only 29%. The distance from wires on Metal2
+to Metal5 is the largest that leaves each layer about 2% above its minimum, because neither the
+flow's extraction nor sign-off's reads the fill. The bank's final parasitics are the same with and
+without it, so its coupling is bounded instead by an extraction that counts every fill shape as
+grounded metal. With 0.6 um on every layer that bound took 0.347 ns off the bank's worst setup slack
+(link memory read to ``np_next``), and with the spacings of the table it takes 0.194 ns. Metal4
+and Metal5, which carry the long wires, cost the most per shape. Hold only gains.
+
+The installed fill tool keeps its distance from wires, vias and cell shapes, but passes over fill
+obstructions and the level's own pins. Each keep-out is therefore drawn as a special wire of a
+scratch net while the fill is laid. The keep-outs are listed in the following table.
+
+==============  =================================================================================
+Keep-out        Reason
+==============  =================================================================================
+Pins            every pin shape of the level
+
+TopMetal1,      all but a 14 um lane east of each VDD strap, which holds one 8 um column of fill 3 um
+bank            from the strap. The top routes north and south across the bank on TopMetal1, so the
+                abstract obstructs the lanes and the top's wires keep clear of the fill. The bank
+                reaches 27.3%, and the top keeps 7.2 um beside each lane.
+
+TopMetal2,      rows 10 um wide, centred 13.05 um above the south edge and every 26.1 um, where the
+bank            top's straps (6 um) cross every bank. The fill keeps 3 um more, so it stands at least
+                5 um from each strap.
+
+Every metal,    the banks' outlines, since each bank carries its own fill
+top
+==============  =================================================================================
+
+The bank fills TopMetal2 in the rows between the top's straps, because it cannot see them. With the
+straps 25.2 um apart and the banks 548.1 um apart (21.75 spacings), the four copies would see the
+straps at four offsets 6.3 um apart, and over all four the 6 um straps would leave 0.3 um of every
+25.2 um free. The top's straps are therefore 26.1 um apart, which divides 548.1 um, and the top takes
+their offset from the lowest bank (section 10). The top routes no signal on TopMetal2, so its straps
+are the only wires there. On TopMetal1 the top's routes are not known to the bank, so the lanes are
+obstructed in the abstract instead.
+
+The late-kit ECO removes the fill before it routes again, and its ``final`` stage lays the fill
+again with the same rules and keep-outs.
 
 13 Late Kit and ECO
 ===================

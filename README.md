@@ -135,6 +135,12 @@ project needs and does not contain.
   before and after the ECO). Smaller outlines with the context SRAMs in the west strip or in a lower
   band did not route. Three floorplans missed the target (runs P10, P14 and P19), and the row stays
   listed in `signoff/pending` with its best figure.
+- Metal fill: the bank's GDS meets every density rule of the kit before and after the ECO with the
+  project's fill rules (runs D1 and E4, sign-off DRC in S33 and S35). The top has not been built
+  with them, nor with its TopMetal2 straps on the banks' fill-free rows, so its density, DRC and its
+  routing beside the bank's TopMetal1 fill lanes are not measured. Neither the flow's extraction
+  nor sign-off's reads fill. Counted as grounded metal, the fill takes at most 0.194 ns off the
+  bank's setup slack of +0.330 ns.
 - A delay gate is replaced by `sg13g2_buf_2`, and the repair restores the hold it gave only where
   the late extraction misses it (8 hold buffers in the bank), not gate by gate.
 - Antennas: the kit's antenna deck, run on the top's GDS after the ECO with a diode counted only
