@@ -1386,13 +1386,14 @@ TopMetal2   10 x 10, 10 x 5                       3.0 um       3.0 um
 ==========  ====================================  ===========  ==============
 
 On Metal1 the 0.5 um leaves a 2.2 um row of fill between the rails of filler cells, where the
-kit's stock rules (1 um) left none and the bank reached only 29%. The distance from wires on Metal2
-to Metal5 is the largest that leaves each layer about 2% above its minimum, because neither the
-flow's extraction nor sign-off's reads the fill. The bank's final parasitics are the same with and
-without it, so its coupling is bounded instead by an extraction that counts every fill shape as
-grounded metal. With 0.6 um on every layer that bound took 0.347 ns off the bank's worst setup slack
-(link memory read to ``np_next``), and with the spacings of the table it takes 0.194 ns. Metal4
-and Metal5, which carry the long wires, cost the most per shape. Hold only gains.
+kit's stock rules (1 um) left none and the bank reached only 29%. Neither the flow's extraction nor
+sign-off's reads the fill, so the bank's final parasitics are the same with and without it and no
+repair sees its coupling. The distance from wires on Metal2 to Metal5 is therefore the largest that
+leaves each layer at least 2.5 points above its minimum, before and after the ECO. The coupling is
+bounded by an extraction that counts every fill shape as grounded metal. With 0.6 um on every layer
+that bound took 0.347 ns off the bank's worst setup slack (link memory read to ``np_next``), and
+with the spacings of the table it takes 0.194 ns. Metal4 and Metal5, which carry the long wires,
+cost the most per shape. Hold gains slightly.
 
 The installed fill tool keeps its distance from wires, vias and cell shapes, but passes over fill
 obstructions and the level's own pins. Each keep-out is therefore drawn as a special wire of a
