@@ -56,9 +56,9 @@ set topmetal1_width   4.0
 set topmetal1_pitch   50.4
 set topmetal2_width   6.0
 # The straps cross the banks on the rows that the banks keep free of fill
-# (flow/erb_bank/fill.tcl): one every 26.1 um, which divides the banks'
-# spacing of 548.1 um, and 13.05 um above each bank's south edge.
-set topmetal2_pitch   52.2
+# (flow/erb_bank/fill.tcl), one every 26.1 um from 13.05 um above each
+# bank's south edge. That spacing divides the banks' spacing of 548.1 um.
+set topmetal2_pitch    52.2
 set block_strap_offset 13.05
 
 # ----------------------------------------------------------------------------
