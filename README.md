@@ -17,10 +17,32 @@ other cells and filler grey. `make picture PICTURE_DIR=build/eco PICTURE_STAGE=f
 
 ## Status
 
-The design is **not signed off**, because one target, the strips' starting utilization, is missed
-after three floorplans and stays listed in `signoff/pending`; the ECO and the hand-off go on from
-the best routed databases. Every other target is met before and after the late-kit ECO, and RTL
-freeze is declared at commit `9efcb1d`.
+Release 1.0 (commit `3ac3ebc`) is the signed-off design, with the strip row listed, and its figures
+follow below. Main holds the work of release 1.1, which is **not built to GDS and not signed off**.
+Release 1.1 gates the top's clocks through 121 `sg13g2_slgcp_1` (5,318 of the top's 6,375 RTL
+flip-flops behind a gate, 516 left with a load multiplexer), fills both levels to the kit's density
+rules, gives the bank's abstract antenna figures on its pins, and proves the hold exception on the
+bank reset pins by the assertion `a_bank_quiet_after_reset`. The figures measured so far are given
+in the following table, with release 1.0's beside them.
+
+| Figure | Release 1.0 | Release 1.1 so far | Run |
+|---|---|---|---|
+| Top logic cells, flat synthesis | 32,857 | 23,192 | T2 |
+| Top cell area at placement | 714,981 um2 | 632,692 um2 | P26, P28 |
+| Placed WNS, slow, ideal clocks | +0.075 ns | +0.078 ns | P26, P28 |
+| WNS and hold after the tree | +0.175 ns, +0.049 ns | -0.054 ns, +0.047 ns | C14, C15 |
+| WNS after global route, overflow | -0.438 ns, 0 | -0.083 ns, 0 | G12, G13 |
+| Bench runs, coverage | 12 of 12, 99.4% and 99.5% | 12 of 12, 99.4% and 99.5% | T1, T2 |
+| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 | T1, T2 |
+| Bank density, lowest global metal | 28.82% (Metal5, against 35%) | 37.51% after the ECO, every rule met | D1, E4 |
+
+The band under the bank stack was derived again from the rows that its flops need after gating
+(runs/runs.rst, sections 2.41 and 2.42). The top stays on the outline of release 1.0 (band of
+fourteen rows, 3,595.2 x 2,396.5 um), because it is the only band tried that routed globally at the
+first pass and legalized its tree. The strips then start at 33.9%, under release 1.0's 37.7%. The
+power figure, routing, sign-off, the late-kit ECO and the release run of release 1.1 have not run.
+
+### Release 1.0
 
 `make signoff THREADS=8 SIGNOFF_JOBS=2` on a clean checkout of commit `3ac3ebc` built both levels
 from synthesis to GDS and views, took both through the late-kit ECO, and ran the sign-off command
