@@ -156,4 +156,112 @@ if {$corner eq "slow"} {
     puts -nonewline $channel [join $kept "\n"]
     close $channel
   }
+
+  # The level above sees this block's antennas only through the abstract.
+  # Each input gets the gate area of the cell pins on its net, and each output
+  # the diffusion area of its drivers. A cell pin with several entries counts
+  # with its largest, as OpenROAD's antenna checker reads it.
+
+  # Antenna figures of the cell pins
+  set lef_files [list $cell_lef]
+  foreach master $macros {
+    lappend lef_files [sram_lef $master]
+  }
+  foreach {master view} $hard_blocks {
+    lappend lef_files [dict get $view lef]
+  }
+  set pin_areas {}
+  foreach file $lef_files {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set macro ""
+    set pin ""
+    foreach line $lines {
+      if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+      } elseif {[regexp {^\s+(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+(\S+)} $line -> keyword value]} {
+        if {$pin eq "" || ![string is double -strict $value]} {
+          utl::error FLW 151 "$file: antenna figure outside a pin or not a number: $line"
+        }
+        if {![dict exists $pin_areas $macro $pin $keyword] || $value > [dict get $pin_areas $macro $pin $keyword]} {
+          dict set pin_areas $macro $pin $keyword $value
+        }
+      }
+    }
+  }
+
+  # Antenna figures of the ports
+  # An input's edge diode is left out, because it may join the net only on a
+  # metal above the one that the level above judges.
+  set block [ord::get_db_block]
+  set port_areas {}
+  set report {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set keyword ANTENNAGATEAREA
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      set keyword ANTENNADIFFAREA
+    } else {
+      continue
+    }
+    set area 0.0
+    set counted {}
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set mterm [$iterm getMTerm]
+        set facing [expr {$keyword eq "ANTENNAGATEAREA" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {!$facing || [$master getType] eq "CORE_ANTENNACELL"} continue
+        if {![dict exists $pin_areas [$master getName] [$mterm getName] $keyword]} {
+          utl::error FLW 152 "[$master getName]/[$mterm getName] on port [$bterm getName] has no $keyword in the LEFs"
+        }
+        set area [expr {$area + [dict get $pin_areas [$master getName] [$mterm getName] $keyword]}]
+        lappend counted "[[$iterm getInst] getName]/[$mterm getName]"
+      }
+    }
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    dict set port_areas [$bterm getName] [list $keyword $area [$layer getName]]
+    lappend report [format "%-24s %-6s %-7s %-15s %9.5f  %s" [$bterm getName] [$bterm getIoType] \
+      [$layer getName] $keyword $area [join $counted " "]]
+  }
+
+  # Figures into the abstract, ahead of each pin's first PORT
+  set channel [open $out/$design.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set pin ""
+  set written 0
+  foreach line $lines {
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s+PORT\s*$} $line] && [dict exists $port_areas $pin]} {
+      lassign [dict get $port_areas $pin] keyword area layer
+      if {$keyword eq "ANTENNAGATEAREA"} {
+        lappend kept "    ANTENNAMODEL OXIDE1 ;"
+        lappend kept [format "      ANTENNAGATEAREA %.7g LAYER %s ;" $area $layer]
+      } else {
+        lappend kept [format "    ANTENNADIFFAREA %.7g LAYER %s ;" $area $layer]
+      }
+      set pin ""
+      incr written
+    }
+    lappend kept $line
+  }
+  if {$written != [dict size $port_areas]} {
+    utl::error FLW 153 "antenna figures of [dict size $port_areas] pins found, $written written into $out/$design.lef"
+  }
+  set channel [open $out/$design.lef w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+
+  # Report
+  set channel [open $out/abstract_antenna.rpt w]
+  puts $channel [format "%-24s %-6s %-7s %-15s %9s  %s" pin dir layer figure um2 "cell pins"]
+  puts $channel [join $report "\n"]
+  close $channel
+  puts "antenna figures: $written of [llength $report] signal pins"
 }
