@@ -177,11 +177,18 @@ Supply pins    54 VDD and 55 VSS straps on TopMetal1, 4 um wide, running north t
 
 Obstructions   Metal1 to Metal5 over the whole outline up to 525.64 um, where the bank's shapes end,
                and none on TopMetal1
+
+Antennas       each input's gate area (``ANTENNAGATEAREA``) and each output's driver diffusion
+               (``ANTENNADIFFAREA``) behind the pin, in um2, on the pin's layer
 =============  =====================================================================================
 
 The west and east pins stand beside the logic band under the SRAM row, so no wire crosses an SRAM.
 Between two straps 21.2 um of TopMetal1 is left open, where the top routes north and south across
 the banks. The abstract after the ECO has the same outline, pins and pin order.
+
+The antenna figures count the bank's cells only. The bank's wire from a pin to its first gate and
+the bank's diodes are left out, so the level above must protect a bank input on its own side, as
+the top's antenna repair does.
 
 7 Hand-off Views
 ================
@@ -198,8 +205,8 @@ View        Files                       Content
 GDS         ``<level>.gds``             final layout with metal fill, the top with the bank's layout
                                         in its four places
 
-LEF         ``<level>.lef``             abstract with pins, supply pins and obstructions, the bank's
-                                        being the partition abstract of section 6
+LEF         ``<level>.lef``             abstract with pins, supply pins, obstructions and antenna
+                                        figures, the bank's being the partition abstract of section 6
 
 Liberty     ``<level>_slow.lib``,       timing view at the slow, typical and fast corners
             ``<level>_typ.lib``,

@@ -1216,7 +1216,8 @@ gds        gds.sh              the final DEF streamed by KLayout with the cell a
 
 views      views.tcl           Liberty at the slow, typical and fast corners, one corner a
                                session, each from its own corner's extraction (the typical
-                               from the nominal one), and the abstract LEF
+                               from the nominal one), and the abstract LEF with antenna
+                               figures (section 12.3)
 =========  ==================  ==============================================================
 
 The top reads the bank through the abstract and the timing views of the bank's final database.
@@ -1260,11 +1261,23 @@ with which it signed off.
 12.3 Edge Diodes and Antennas
 -----------------------------
 
-The bank's abstract carries no antenna figures, so neither level's antenna check sees a gate that a
-long top wire charges through a bank pin. The ``grt`` stage therefore puts an antenna diode
-(``sg13g2_antennanp``) on both sides of the boundary. The bank gets one beside the first gate of
-each signal input other than ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``. The top gets one
-beside every gate that a bank output drives.
+The bank's abstract carries an antenna figure on every signal pin, written by the ``views`` stage
+from the bank's database. An input has the gate area of the cell pins on its net
+(``ANTENNAGATEAREA``), and an output the diffusion area of the cells that drive it
+(``ANTENNADIFFAREA``). Both are sums of the kit's figures for each cell pin, taking the largest
+where a cell pin gives several, and the bank's own diodes are not counted. These are the two
+figures of a block pin that OpenROAD's antenna check and repair read. They are counted on every
+layer from the pin's layer up, and a block pin's partial metal areas and ratios
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAMAXAREACAR``) are not read. The top's check therefore holds
+its own wire on a bank input against the gate area behind the pin, and its repair places diodes
+beside the pin on the top's side. The bank's wire from the pin to its first gate is not counted at
+the top. ``abstract_antenna.rpt`` lists each pin with its figure and the cell pins that it sums.
+
+The ``grt`` stage also puts an antenna diode (``sg13g2_antennanp``) on both sides of the boundary.
+The bank gets one beside the first gate of each signal input other than ``clk``, ``rst_n``,
+``scan_en`` and ``test_mode``. The top gets one beside every gate that a bank output drives,
+because a driver inside the bank may join its pin only on a higher metal than the pin's, while the
+top's check counts the driver's diffusion from the pin's layer up.
 
 Antennas are repaired after the global route (five iterations, 20% ratio margin), and again on the
 detailed wires. After detailed routing, and after the post-route repair, up to five rounds of diode

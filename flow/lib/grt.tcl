@@ -27,10 +27,13 @@ foreach region [$block getRegions] {
 # ----------------------------------------------------------------------------
 # Edge diodes
 # ----------------------------------------------------------------------------
-# The bank's abstract carries no antenna figures, so the top's checks cannot
-# see the gates that a long top wire charges through a bank pin. A diode goes
-# beside the first gates of each bank input, and at the top beside every gate
-# that a bank output drives.
+# The bank's abstract gives each input the gate area behind it, so the top's
+# antenna repair protects a bank input on the top's side. Each output carries
+# its drivers' diffusion, which the checker counts on every layer from the
+# pin's own up, although inside the bank a driver may join the pin only on a
+# higher metal. A diode therefore still goes beside every top gate that a bank
+# output drives. The bank keeps a diode beside the first gate of each input,
+# which costs one cell an input and protects that gate whatever the top does.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 proc add_diode {net iterm} {
