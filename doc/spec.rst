@@ -1273,11 +1273,24 @@ its own wire on a bank input against the gate area behind the pin, and its repai
 beside the pin on the top's side. The bank's wire from the pin to its first gate is not counted at
 the top. ``abstract_antenna.rpt`` lists each pin with its figure and the cell pins that it sums.
 
-The ``grt`` stage also puts an antenna diode (``sg13g2_antennanp``) on both sides of the boundary.
-The bank gets one beside the first gate of each signal input other than ``clk``, ``rst_n``,
-``scan_en`` and ``test_mode``. The top gets one beside every gate that a bank output drives,
-because a driver inside the bank may join its pin only on a higher metal than the pin's, while the
-top's check counts the driver's diffusion from the pin's layer up.
+The ``grt`` stage also puts antenna diodes (``sg13g2_antennanp``) on both sides of the boundary
+before the global route, as given in the following table.
+
+======  ==============================================================  ==============
+Level   Diode beside                                                    Setting
+======  ==============================================================  ==============
+bank    the first gate of each signal input other than ``clk``,         ``inputs``
+        ``rst_n``, ``scan_en`` and ``test_mode``
+top     every gate that a bank or SRAM output drives                    ``block_loads``
+top     every signal input of a bank (``clk`` excepted)                 ``block_inputs``
+======  ==============================================================  ==============
+
+The diodes at the bank inputs are placed ahead of the global route because the repair alone could
+not take them. With the figures in the abstract, its first round on the top placed 196 diodes in
+place of 48, and the incremental route after them stopped on congestion (run A2). The diodes at
+the gates that a bank drives stay because a driver inside the bank may join its pin only on a
+higher metal than the pin's, while the top's check counts the driver's diffusion from the pin's
+layer up.
 
 Antennas are repaired after the global route (five iterations, 20% ratio margin), and again on the
 detailed wires. After detailed routing, and after the post-route repair, up to five rounds of diode

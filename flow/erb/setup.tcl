@@ -131,5 +131,6 @@ set block_fill_layers {TopMetal1 TopMetal2}
 set block_fill_margin 3.0
 
 # Diodes at the partition edge: "inputs" beside the first gate of each input,
-# "block_loads" beside each gate that a hardened block drives
-set edge_diodes block_loads
+# "block_loads" beside each gate that a block drives, "block_inputs" beside
+# each input of a hardened block
+set edge_diodes {block_loads block_inputs}

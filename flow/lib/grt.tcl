@@ -27,13 +27,12 @@ foreach region [$block getRegions] {
 # ----------------------------------------------------------------------------
 # Edge diodes
 # ----------------------------------------------------------------------------
-# The bank's abstract gives each input the gate area behind it, so the top's
-# antenna repair protects a bank input on the top's side. Each output carries
-# its drivers' diffusion, which the checker counts on every layer from the
-# pin's own up, although inside the bank a driver may join the pin only on a
-# higher metal. A diode therefore still goes beside every top gate that a bank
-# output drives. The bank keeps a diode beside the first gate of each input,
-# which costs one cell an input and protects that gate whatever the top does.
+# The bank's abstract carries antenna figures, so the top's check sees the
+# bank's pins. A diode goes beside each bank input before the global route,
+# because the repair below, left to place them, stopped its incremental route
+# on congestion (GRT-0232, run A2). The diode beside every gate that a bank
+# output drives stays, since the checker counts a pin's diffusion from the
+# pin's layer up, while the bank may join its driver only on a higher metal.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 proc add_diode {net iterm} {
@@ -50,7 +49,7 @@ proc add_diode {net iterm} {
 
 set diode_count 0
 foreach bterm [$block getBTerms] {
-  if {$edge_diodes ne "inputs" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {"inputs" ni $edge_diodes || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getName] in {clk rst_n scan_en test_mode}} continue
   foreach iterm [$net getITerms] {
@@ -61,7 +60,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach inst [$block getInsts] {
-  if {$edge_diodes ne "block_loads" || ![[$inst getMaster] isBlock]} continue
+  if {"block_loads" ni $edge_diodes || ![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
     set net [$iterm getNet]
@@ -71,6 +70,13 @@ foreach inst [$block getInsts] {
         add_diode $net $load
       }
     }
+  }
+}
+foreach inst [$block getInsts] {
+  if {"block_inputs" ni $edge_diodes || ![dict exists $hard_blocks [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    add_diode [$iterm getNet] $iterm
   }
 }
 puts "edge diodes: $diode_count"
