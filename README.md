@@ -142,9 +142,11 @@ project needs and does not contain.
   200. Two are bank inputs: `lk_bytes[3]` of `u_bank0` at 314.7 (its first gate is a hold buffer
   beside the pin, with the edge diode joined only on Metal5) and `test_mode` of `u_bank3` at 253.3
   (the scan and reset inputs get no edge diode). A context SRAM input is at 212.7, and two top-level
-  gates at 200.6 and 200.1. Sign-off's antenna check passes this GDS (S28), since it does not see a
-  gate behind the bank's abstract and passes the other three. A diode on the top's side of each bank
-  input would cover the first two and is not built.
+  gates at 200.6 and 200.1. Sign-off's antenna check passes this GDS (S28), since it did not see a
+  gate behind the bank's abstract, and passes the other three. The bank's abstract now gives each
+  input its gate area and each output its drivers' diffusion, and the top puts a diode beside each
+  bank input before its global route (run A2). A top built so has not been routed in detail, and
+  the deck has not been run on it.
 - Mutants: on the testbench of run T1 every mutant of the bank's draw is caught, and seven of the
   top's survive (release 1.0 left eight in each draw). Four lie in the receive port's held-row
   slots (`erb_rx.sv` lines 103, 382, 409 and 411). By reading the RTL, without a proof, line 382
