@@ -188,7 +188,7 @@ the banks. The abstract after the ECO has the same outline, pins and pin order.
 
 The antenna figures count the bank's cells only. The bank's wire from a pin to its first gate and
 the bank's diodes are left out, so the level above must protect a bank input on its own side, as
-the top's antenna repair does.
+the top does with a diode beside each bank input.
 
 7 Hand-off Views
 ================

@@ -1269,9 +1269,9 @@ where a cell pin gives several, and the bank's own diodes are not counted. These
 figures of a block pin that OpenROAD's antenna check and repair read. They are counted on every
 layer from the pin's layer up, and a block pin's partial metal areas and ratios
 (``ANTENNAPARTIALMETALAREA``, ``ANTENNAMAXAREACAR``) are not read. The top's check therefore holds
-its own wire on a bank input against the gate area behind the pin, and its repair places diodes
-beside the pin on the top's side. The bank's wire from the pin to its first gate is not counted at
-the top. ``abstract_antenna.rpt`` lists each pin with its figure and the cell pins that it sums.
+its own wire on a bank input against the gate area behind the pin, and the bank's wire from the pin
+to its first gate is not counted at the top. ``abstract_antenna.rpt`` lists each pin with its
+figure and the cell pins that it sums.
 
 The ``grt`` stage also puts antenna diodes (``sg13g2_antennanp``) on both sides of the boundary
 before the global route, as given in the following table.
