@@ -127,6 +127,12 @@ over the whole outline and leaves TopMetal2 open between the straps, but the GDS
 metal fill there. Chip signals must not be routed over the block on any layer, and the chip's
 TopMetal2 fill must be kept off the outline, because it would crowd the block's fill.
 
+Each signal pin of the abstract carries its antenna figure in um2: an input the gate area of the
+cells and bank pins on its net (``ANTENNAGATEAREA``), an output the diffusion area of its driver
+(``ANTENNADIFFAREA``). The block's wire from a pin to its first gate is not counted, so the chip's
+antenna check must protect the block's inputs on the chip's side. The unread inputs
+``apb_pwdata[31:16]`` carry a gate area of 0.
+
 6 Hardened Bank
 ===============
 
