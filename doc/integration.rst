@@ -131,6 +131,12 @@ metal fill there. The block's GDS meets the kit's density rules on every layer b
 chip must put no fill inside the outline, on any layer. Chip signals must not be routed over the
 block on any layer.
 
+Each signal pin of the abstract carries its antenna figure in um2: an input the gate area of the
+cells and bank pins on its net (``ANTENNAGATEAREA``), an output the diffusion area of its driver
+(``ANTENNADIFFAREA``). The block's wire from a pin to its first gate is not counted, so the chip's
+antenna check must protect the block's inputs on the chip's side. The unread inputs
+``apb_pwdata[31:16]`` carry a gate area of 0.
+
 6 Hardened Bank
 ===============
 
@@ -181,6 +187,9 @@ Supply pins    54 VDD and 55 VSS straps on TopMetal1, 4 um wide, running north t
 
 Obstructions   Metal1 to Metal5 over the whole outline up to 525.64 um, where the bank's shapes end,
                and on TopMetal1 a 14 um fill lane east of each VDD strap, over the whole height
+
+Antennas       each input's gate area (``ANTENNAGATEAREA``) and each output's driver diffusion
+               (``ANTENNADIFFAREA``) behind the pin, in um2, on the pin's layer
 =============  =====================================================================================
 
 The west and east pins stand beside the logic band under the SRAM row, so no wire crosses an SRAM.
@@ -188,6 +197,10 @@ Between two straps 21.2 um of TopMetal1 is left open, or 7.2 um beside a fill la
 routes north and south across the banks. The bank's TopMetal2 holds only its fill, which the abstract
 does not show, in the rows between the top's straps of section 5. The abstract after the ECO has
 the same outline, pins, pin order and lanes.
+
+The antenna figures count the bank's cells only. The bank's wire from a pin to its first gate and
+the bank's diodes are left out, so the level above must protect a bank input on its own side, as
+the top does with a diode beside each bank input.
 
 7 Hand-off Views
 ================
@@ -204,8 +217,8 @@ View        Files                       Content
 GDS         ``<level>.gds``             final layout with metal fill, the top with the bank's layout
                                         in its four places
 
-LEF         ``<level>.lef``             abstract with pins, supply pins and obstructions, the bank's
-                                        being the partition abstract of section 6
+LEF         ``<level>.lef``             abstract with pins, supply pins, obstructions and antenna
+                                        figures, the bank's being the partition abstract of section 6
 
 Liberty     ``<level>_slow.lib``,       timing view at the slow, typical and fast corners
             ``<level>_typ.lib``,

@@ -130,5 +130,6 @@ set rc_factors {
 }
 
 # Diodes at the partition edge: "inputs" beside the first gate of each input,
-# "block_loads" beside each gate that a hardened block drives
-set edge_diodes block_loads
+# "block_loads" beside each gate that a block drives, "block_inputs" beside
+# each input of a hardened block
+set edge_diodes {block_loads block_inputs}
