@@ -151,12 +151,16 @@ project needs and does not contain.
 
 ## Open
 
-- Strips of the top: the band under the bank stack needs fourteen rows for the wires and flops at
-  the context SRAMs' pins, so the die is 8.62 mm2 and the strips start at 37.7% and 37.8%, 18 points
-  under the banks' 56.1%, which the floorplan check fails (44.3% and 53.0% in the final databases
-  before and after the ECO). Smaller outlines with the context SRAMs in the west strip or in a lower
-  band did not route. Three floorplans missed the target (runs P10, P14 and P19), and the row stays
-  listed in `signoff/pending` with its best figure.
+- Strips of the top: the band under the bank stack needs fourteen rows for the wires between the
+  context SRAMs' flip-flops and the append logic, so the die stays 8.62 mm2 and the strips are
+  what the stack leaves. In release 1.1 they start at 33.9% (floorplan estimate; 32.5% west and
+  63.0% east in the placed database), against the banks' 56.1%, which the floorplan check fails.
+  Bands of 12, 10, 8 and 6 rows were tried on the gated netlist (runs P29 to G16): twelve routed
+  only after about 430 global-route passes and lost 0.74 ns, ten could not legalize its tree, and
+  eight and six overflowed in the band. Release 1.0 missed the target in three floorplans (runs P10,
+  P14 and P19), and strips at the banks' utilization need the context SRAMs in the west strip,
+  where their column blocks Metal2 and Metal4 for about 1,100 north-south nets. The row stays
+  listed in `signoff/pending` with its figures.
 - Metal fill: the bank's GDS meets every density rule of the kit before and after the ECO with the
   project's fill rules (runs D1 and E4, sign-off DRC in S33 and S35). The top has not been built
   with them, nor with its TopMetal2 straps on the banks' fill-free rows, so its density, DRC and its
@@ -175,17 +179,21 @@ project needs and does not contain.
   input its gate area and each output its drivers' diffusion, and the top puts a diode beside each
   bank input before its global route (run A2). A top built so has not been routed in detail, and
   the deck has not been run on it.
-- Mutants: on the testbench of run T1 every mutant of the bank's draw is caught, and seven of the
-  top's survive (release 1.0 left eight in each draw). Four lie in the receive port's held-row
-  slots (`erb_rx.sv` lines 103, 382, 409 and 411). By reading the RTL, without a proof, line 382
-  changes no output, since a stale spare row always comes with a stale head row, and lines 103, 409
-  and 411 move only when a cut cell's index is passed on, by a few cycles, with no case found that
-  shows at the ports. By reading, the other three change no output either: the bank's link write
-  enable stuck at 1 (`erb_bank_link.sv:35`) rewrites the last entry with the value it holds, the
-  completion queue's write valid left set through a reset (`erb_cq.sv:38`) writes one entry that
-  the reset ring pointers overwrite before it is read, and the receive port's word position
-  (`erb_rx.sv:105`) is unread until a header sets it.
-
+- Mutants: release 1.1's gated RTL moves the top's draw, and 24 of 30 are caught, under the bar of
+  26 (run T2, listed in `signoff/pending`). The testbench is held as it was for this release. Two
+  survivors are new to the draw, in lines that exist in both releases, and by reading, without a
+  proof, neither changes an output: bit 2 of a head cell's byte count in context copy 0 stuck at 0
+  (`erb_append.sv:234`), since only bits 5 and 4 are read while the packet is open, and the
+  walker's `link_valid` never cleared (`erb_walker.sv:473`), which a non-last cell's pointer sets
+  again before it is read. The other four are release 1.0's: three in the receive port's held-row
+  pointers (`erb_rx.sv` lines 104, 445 and 469, release 1.0's 103, 382 and 409), which move only
+  when a cut cell's index is passed on, by a few cycles, with no case found that shows at the
+  ports, and the bank's link write enable stuck at 1 (`erb_bank_link.sv:35`), which rewrites the
+  last entry with the value it holds. In the control draw four survive: `erb_rx.sv:471` and
+  `erb_cq.sv:40` as in release 1.0, the receive port's word position (`erb_rx.sv:106`), unread
+  until a header sets it, and the walker's next-pointer gate enable stuck at 1
+  (`erb_walker.sv:422`), whose fields are read only beside `np_valid`. Release 1.0's testbench
+  caught every mutant of the bank's draw (run T1).
 ## Documents
 
 `doc/spec.rst` (specification), `doc/interface.rst` (ports and registers), `doc/design_review.rst`
