@@ -987,7 +987,15 @@ so that only clock and repair buffers stand there. They carry the wires to the s
 (8.11 mm²) with the strips at 55.5%, but the global route overflowed by 9,601 (run P10) and, with
 TopMetal1 opened over the banks, still by 3,715 (run P13), because the SRAMs took Metal2 and Metal4
 over 137 um of the strip's 503 um where about 1,100 nets cross each horizontal cut. The band costs
-6.3% of die area against that outline. The sizes are given in the following table.
+6.3% of die area against that outline.
+
+With the clock gates of release 1.1 the rows over the SRAMs are 31% full (run P28), and the band was
+derived again from twelve, ten, eight and six rows (runs P29 to G16). The cells fit in fewer rows,
+but the band's wires do not change with the gates. Twelve rows routed globally only after about 430
+passes, with 0.74 ns less slack, ten rows could not legalize a tree buffer among the fixed SRAM
+flops, and eight and six rows overflowed in the band. The band therefore keeps fourteen rows, and
+with 569,703 um² of cells at the floorplan the strips start at 33.9%. The sizes of release 1.0 are
+given in the following table.
 
 ============  ==========================  ==========================================================
 Item          Size                        Holds
