@@ -31,7 +31,7 @@ in the following table, with release 1.0's beside them.
 | Top cell area at placement | 714,981 um2 | 632,692 um2 | P26, P28 |
 | Placed WNS, slow, ideal clocks | +0.075 ns | +0.078 ns | P26, P28 |
 | WNS and hold after the tree | +0.175 ns, +0.049 ns | -0.054 ns, +0.047 ns | C14, C15 |
-| WNS after global route, overflow | -0.438 ns, 0 | -0.083 ns, 0 | G12, G13 |
+| WNS after global route, overflow | -0.438 ns, 0 | -0.083 ns, 0; -0.293 ns, 0 with the fill lanes and bank-input diodes merged | G12, G13, G17 |
 | Bench runs, coverage | 12 of 12, 99.4% and 99.5% | 12 of 12, 99.4% and 99.5% | T1, T2 |
 | Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 | T1, T2 |
 | Bank density, lowest global metal | 28.82% (Metal5, against 35%) | 37.51% after the ECO, every rule met | D1, E4 |
