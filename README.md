@@ -136,6 +136,7 @@ may be a link to a cache folder.
 | `make project-checks` | floorplan check on the final databases, scan shift, flat timing, four-state check, each with its refused case |
 | `make project-checks-eco` | the banned-cell check and the same checks on the databases after the ECO |
 | `make check-floorplan` | the project's floorplan and scan target check |
+| `make bank-reset-case` | the bench on a copy whose allocator pops the banks in reset, which the assertion `a_bank_quiet_after_reset` must refuse |
 | `make early-<level>` | `signoff run --early` on a placed level |
 | `make model` | the Murphi models (outside CI; installs `rumur`) |
 | `make picture` | the layout picture above |
