@@ -32,6 +32,8 @@ in the following table, with release 1.0's beside them.
 | Placed WNS, slow, ideal clocks | +0.075 ns | +0.078 ns | P26, P28 |
 | WNS and hold after the tree | +0.175 ns, +0.049 ns | -0.054 ns, +0.047 ns | C14, C15 |
 | WNS after global route, overflow | -0.438 ns, 0 | -0.083 ns, 0; -0.293 ns, 0 with the fill lanes and bank-input diodes merged | G12, G13, G17 |
+| Detailed route, markers and antenna faults | 0 and 0 | 0 and 0 | R8, R9 |
+| Routed WNS before the post-route repair, slow | -1.163 ns | -0.801 ns | R8, F15 |
 | Bench runs, coverage | 12 of 12, 99.4% and 99.5% | 12 of 12, 99.4% and 99.5% | T1, T2 |
 | Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 | T1, T2 |
 | Bank density, lowest global metal | 28.82% (Metal5, against 35%) | 37.51% after the ECO, every rule met | D1, E4 |
@@ -39,8 +41,10 @@ in the following table, with release 1.0's beside them.
 The band under the bank stack was derived again from the rows that its flops need after gating
 (runs/runs.rst, sections 2.41 and 2.42). The top stays on the outline of release 1.0 (band of
 fourteen rows, 3,595.2 x 2,396.5 um), because it is the only band tried that routed globally at the
-first pass and legalized its tree. The strips then start at 33.9%, under release 1.0's 37.7%. The
-power figure, routing, sign-off, the late-kit ECO and the release run of release 1.1 have not run.
+first pass, legalized its tree and kept its timing near met. The strips then start at 33.9%, under
+release 1.0's 37.7%. The merged top routes clean in detail (run R9). Its post-route repair, fill
+and GDS, the power figure, the sign-off of both levels, the late-kit ECO of the new top and the
+release run of release 1.1 have not run, and the layout picture is still release 1.0's.
 
 ### Release 1.0
 
