@@ -33,7 +33,7 @@ in the following table, with release 1.0's beside them.
 | WNS and hold after the tree | +0.175 ns, +0.049 ns | -0.054 ns, +0.047 ns | C14, C15 |
 | WNS after global route, overflow | -0.438 ns, 0 | -0.083 ns, 0; -0.293 ns, 0 with the fill lanes and bank-input diodes merged | G12, G13, G17 |
 | Detailed route, markers and antenna faults | 0 and 0 | 0 and 0 | R8, R9 |
-| Post-route repair, setup at slow and hold at fast | -1.163 ns routed; +0.200 ns and +0.051 ns after two rounds | -0.801 ns routed; -0.174 ns and -0.111 ns after round 1 of 3 | R8, F13, F15 |
+| Post-route repair, setup at slow and hold at fast | -1.163 ns routed; +0.200 ns and +0.051 ns after two rounds | -0.801 ns routed; -0.092 ns and +0.040 ns after round 2 of 3 | R8, F13, F15 |
 | Bench runs, coverage | 12 of 12, 99.4% and 99.5% | 12 of 12, 99.4% and 99.5% | T1, T2 |
 | Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 | T1, T2 |
 | Bank density, lowest global metal | 28.82% (Metal5, against 35%) | 37.51% after the ECO, every rule met | D1, E4 |
