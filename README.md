@@ -10,10 +10,10 @@ at the top.
 
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
-The picture shows the routed top after the late-kit ECO with its filler (run E3, die 3,595.2 x
-2,396.5 um) and the bank after its ECO (run E1) in its four places, stacked between the west and
+The picture shows the routed top of release 1.1 with its filler and fill, before the late-kit ECO
+(run F15, die 3,595.2 x 2,396.5 um), and the bank in its four places, stacked between the west and
 east strips above a 211.7 um band that holds the two context SRAMs. SRAMs are blue, flops green and
-other cells and filler grey. `make picture PICTURE_DIR=build/eco PICTURE_STAGE=final` draws it.
+other cells and filler grey. `make picture PICTURE_DIR=build PICTURE_STAGE=final` draws it.
 
 ## Status
 
@@ -33,7 +33,7 @@ in the following table, with release 1.0's beside them.
 | WNS and hold after the tree | +0.175 ns, +0.049 ns | -0.054 ns, +0.047 ns | C14, C15 |
 | WNS after global route, overflow | -0.438 ns, 0 | -0.083 ns, 0; -0.293 ns, 0 with the fill lanes and bank-input diodes merged | G12, G13, G17 |
 | Detailed route, markers and antenna faults | 0 and 0 | 0 and 0 | R8, R9 |
-| Post-route repair, setup at slow and hold at fast | -1.163 ns routed; +0.200 ns and +0.051 ns after two rounds | -0.801 ns routed; -0.092 ns and +0.040 ns after round 2 of 3 | R8, F13, F15 |
+| Post-route repair, setup at slow and hold at fast | -1.163 ns routed; +0.200 ns and +0.051 ns after two rounds | -0.801 ns routed; -0.086 ns and +0.037 ns after three rounds, final database and GDS written | R8, F13, F15 |
 | Bench runs, coverage | 12 of 12, 99.4% and 99.5% | 12 of 12, 99.4% and 99.5% | T1, T2 |
 | Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 | T1, T2 |
 | Bank density, lowest global metal | 28.82% (Metal5, against 35%) | 37.51% after the ECO, every rule met | D1, E4 |
@@ -42,9 +42,10 @@ The band under the bank stack was derived again from the rows that its flops nee
 (runs/runs.rst, sections 2.41 and 2.42). The top stays on the outline of release 1.0 (band of
 fourteen rows, 3,595.2 x 2,396.5 um), because it is the only band tried that routed globally at the
 first pass, legalized its tree and kept its timing near met. The strips then start at 33.9%, under
-release 1.0's 37.7%. The merged top routes clean in detail (run R9). Its post-route repair, fill
-and GDS, the power figure, the sign-off of both levels, the late-kit ECO of the new top and the
-release run of release 1.1 have not run, and the layout picture is still release 1.0's.
+release 1.0's 37.7%. The merged top routes clean in detail (run R9) and reaches its final database
+and GDS with a setup miss of 0.086 ns at the slow corner in the flow's extraction (run F15). The
+power figure, the sign-off of both levels, the late-kit ECO of the new top and the release run of
+release 1.1 have not run.
 
 ### Release 1.0
 
