@@ -37,6 +37,7 @@ in the following table, with release 1.0's beside them.
 | Bench runs, coverage | 12 of 12, 99.4% and 99.5% | 12 of 12, 99.4% and 99.5% | T1, T2 |
 | Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 | T1, T2 |
 | Bank density, lowest global metal | 28.82% (Metal5, against 35%) | 37.51% after the ECO, every rule met | D1, E4 |
+| Top density | not measured | every metal rule met; Activ 34.08% against 35% (AFil.g), no Activ fill yet | D2 |
 
 The band under the bank stack was derived again from the rows that its flops need after gating
 (runs/runs.rst, sections 2.41 and 2.42). The top stays on the outline of release 1.0 (band of
