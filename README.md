@@ -169,11 +169,11 @@ project needs and does not contain.
   where their column blocks Metal2 and Metal4 for about 1,100 north-south nets. The row stays
   listed in `signoff/pending` with its figures.
 - Metal fill: the bank's GDS meets every density rule of the kit before and after the ECO with the
-  project's fill rules (runs D1 and E4, sign-off DRC in S33 and S35). The top has not been built
-  with them, nor with its TopMetal2 straps on the banks' fill-free rows, so its density, DRC and its
-  routing beside the bank's TopMetal1 fill lanes are not measured. Neither the flow's extraction
-  nor sign-off's reads fill. Counted as grounded metal, the fill takes at most 0.194 ns off the
-  bank's setup slack of +0.330 ns.
+  project's fill rules (runs D1 and E4, sign-off DRC in S33 and S35). The top's GDS of release 1.1
+  meets every metal rule, but its Activ stands at 34.08% against 35% (AFil.g, run D2), because the
+  top lays no Activ fill; that fill is not built, and sign-off's DRC has not run on the top. Neither
+  the flow's extraction nor sign-off's reads fill. Counted as grounded metal, the fill takes at most
+  0.194 ns off the bank's setup slack of +0.330 ns.
 - A delay gate is replaced by `sg13g2_buf_2`, and the repair restores the hold it gave only where
   the late extraction misses it (8 hold buffers in the bank), not gate by gate.
 - Antennas: the kit's antenna deck, run on the top's GDS after the ECO with a diode counted only
