@@ -23,7 +23,8 @@ Release 1.1 gates the top's clocks through 121 `sg13g2_slgcp_1` (5,318 of the to
 flip-flops behind a gate, 516 left with a load multiplexer), fills both levels to the kit's density
 rules, gives the bank's abstract antenna figures on its pins, and proves the hold exception on the
 bank reset pins by the assertion `a_bank_quiet_after_reset`. The figures measured so far are given
-in the following table, with release 1.0's beside them.
+in the following table, with release 1.0's beside them. The runs from G17 on were built from commit
+`6624c50`, whose RTL, constraints and flow are those of this commit.
 
 | Figure | Release 1.0 | Release 1.1 so far | Run |
 |---|---|---|---|
