@@ -27,6 +27,15 @@ sram_gds  := $(foreach words,512 256,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 sdc_files  = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 fill_files = flow/$(1)/fill.tcl flow/lib/fill.json
 
+# Activ fill goes into the top's GDS alone. Without it the top's Activ
+# stands at 34.08% (run D2), under the kit's 35%, because its strips hold
+# mostly filler cells. The bank reaches 35.3% with its SRAMs.
+activ_fill_levels := erb
+activ_fill_files   = $(if $(filter $(1),$(activ_fill_levels)),flow/lib/activ_fill.py)
+activ_fill         = $(if $(filter $(notdir $(1)),$(activ_fill_levels)),klayout -zz -rd in_gds=$(1)/final.gds \
+                       -rd in_def=$(1)/final.def -r flow/lib/activ_fill.py >> $(1)/gds.log 2>&1 \
+                       || { tail -20 $(1)/gds.log; exit 1; })
+
 # The top reads the bank through its abstract and timing views, written
 # from this bank stage.
 BANK_VIEW  ?= final
@@ -132,12 +141,13 @@ $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/fix.odb flow/lib/finish.tcl flow/$(1)/se
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
 	$$(call openroad_stage,$(1),finish)
 
-$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.odb flow/lib/gds.sh $(3) FORCE
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.odb flow/lib/gds.sh $(call activ_fill_files,$(1)) $(3) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
 	flow/lib/gds.sh $(1) $(BUILD) $(cell_gds) $(3) > $(BUILD)/$(1)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	$(call activ_fill,$(BUILD)/$(1))
 
 synth-$(1):     $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
@@ -294,11 +304,12 @@ $(ECO)/$(1)/final.hash: $(ECO)/$(1)/fix.odb flow/lib/finish.tcl flow/$(1)/setup.
 $(ECO)/$(1)/final.odb: $(ECO)/$(1)/final.hash
 	$$(call eco_stage,$(1),finish)
 
-$(ECO)/$(1)/gds.hash: $(ECO)/$(1)/final.odb flow/lib/gds.sh $(3) FORCE
+$(ECO)/$(1)/gds.hash: $(ECO)/$(1)/final.odb flow/lib/gds.sh $(call activ_fill_files,$(1)) $(3) FORCE
 	$$(stamp)
 
 $(ECO)/$(1)/final.gds: $(ECO)/$(1)/gds.hash
 	FLOW_HOME=$(late_home) flow/lib/gds.sh $(1) $(ECO) $(cell_gds) $(3)
+	$(call activ_fill,$(ECO)/$(1))
 
 $(ECO)/$(1)/views.hash: $(ECO)/$(1)/final.odb flow/lib/views.tcl flow/lib/kit.tcl flow/$(1)/fill.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)

@@ -1496,7 +1496,18 @@ TopMetal1, TopMetal2        25%         70%
 The deck makes no exception for an empty layer, whose density of 0 fails the global minimum. The
 bank must therefore fill TopMetal2, although it routes nothing there and the top's straps cross
 it, and TopMetal1, where its own straps cover only 15.9%. The front-end layers come from the cells,
-the SRAMs and the filler cells, and are not filled.
+the SRAMs and the filler cells. They are not filled in the bank, which reaches 35.3% Activ.
+
+The top's strips hold mostly filler cells (about 37% Activ in ``sg13g2_fill_8``, 30% in the narrow
+ones), and without fill the top stands at 34.08% Activ. The top's GDS therefore gets Activ fill
+(``flow/lib/activ_fill.py``) in the area that no cell covers: the channels between the banks, the
+halos of the SRAMs and the margin along the outline. Every cell and block keeps the fill 1.2 um
+beyond its outline, which covers the kit's 1.0 um to NWell and 1.1 um to GatPoly and Cont, and the
+outline keeps 1.0 um. The fill is laid as stripes 4.6 um tall on a 5.6 um pitch (at most 5 um wide
+and 1 um apart), and an opening of 1 um drops every part under the minimum width. The stripes are
+shapes of the top cell on Activ:filler, so the GDS still holds the database's cells, and no
+database or timing figure changes. On the top of release 1.1 they add 197,577 um2, and Activ rises
+to 36.37% (run D3).
 
 The ``final`` stage fills after the post-route repair with the project's rules in
 ``flow/lib/fill.json``, as the following table gives. Shapes are tried from the largest, with the
