@@ -274,6 +274,98 @@ if {$round == 1 || [dict get $before func slow setup] < 0.0 || $setup_after_desi
 }
 repair_on_extraction hold
 
+# The resizer leaves a hold miss at a port behind its port buffer alone. A
+# level that sets port_hold_buffer puts that buffer at each such output,
+# as many as the last extraction's slack asks for at port_hold_step each.
+# Input ports get the same where a level lists them in
+# port_input_hold_margin, as pairs of a port pattern and its margin, the
+# first match binding.
+proc input_hold_margin {port} {
+  if {![info exists ::port_input_hold_margin]} {
+    return ""
+  }
+  foreach {pattern margin} $::port_input_hold_margin {
+    if {[string match $pattern $port]} {
+      return $margin
+    }
+  }
+  return ""
+}
+
+# An input whose setup paths have no room for the buffers gets them in front
+# of each endpoint that misses the margin instead, so that its setup paths
+# to other endpoints keep their time. Run F15 put four buffers on eg_tready
+# for eg_tvalid_reg and missed setup at the egress output gate by 0.086 ns.
+# The endpoints are found in the functional mode, and a buffer is taken as
+# 0.15 ns at slow.
+set buffer_delay 0.15
+if {[info exists port_hold_buffer]} {
+  set needs {}
+  foreach mode {func shift} {
+    set channel [open $out/fix_${before_tag}_${mode}_ports.txt]
+    foreach {port slack} [read $channel] {
+      set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+      set margin [expr {$input ? [input_hold_margin $port] : $hold_margin}]
+      if {$margin eq "" || $slack >= $margin} continue
+      set count [expr {int(ceil(($margin - $slack) / $port_hold_step))}]
+      if {![dict exists $needs $port] || [dict get $needs $port] < $count} {
+        dict set needs $port $count
+      }
+    }
+    close $channel
+  }
+  # Every choice is made before the first buffer goes in, because a timing
+  # query between the insertions crashed the session.
+  set port_buffers {}
+  set endpoint_buffers {}
+  dict for {port count} $needs {
+    set setup [get_property [get_ports $port] slack_max]
+    if {[get_property [get_ports $port] direction] eq "output" || $setup - $setup_margin >= $count * $buffer_delay} {
+      dict set port_buffers $port $count
+      continue
+    }
+    set margin [input_hold_margin $port]
+    puts "port $port: setup slack [format %.3f $setup] ns leaves no room at the port"
+    # A pin's slack query discards the path ends found before it, so the
+    # ends are read out first.
+    set ends {}
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    foreach {name slack} $ends {
+      if {[get_ports -quiet $name] ne ""} continue
+      set wanted [expr {int(ceil(($margin - $slack) / $port_hold_step))}]
+      set room [expr {int(floor(([get_property [get_pins $name] slack_max] - $setup_margin) / $buffer_delay))}]
+      set count [expr {max(0, min($wanted, $room))}]
+      puts "endpoint $name: $wanted hold buffers wanted, $count placed"
+      if {$count && (![dict exists $endpoint_buffers $name] || [dict get $endpoint_buffers $name] < $count)} {
+        dict set endpoint_buffers $name $count
+      }
+    }
+  }
+
+  set added 0
+  dict for {port count} $port_buffers {
+    puts "port $port: $count hold buffers"
+    for {set i 0} {$i < $count} {incr i} {
+      incr added
+      insert_buffer -net [get_nets $port] -buffer_cell $port_hold_buffer \
+        -buffer_name port_hold_$added -net_name port_hold_net_$added
+    }
+  }
+  set endpoint_added 0
+  dict for {name count} $endpoint_buffers {
+    for {set i 0} {$i < $count} {incr i} {
+      incr endpoint_added
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      insert_buffer -net $net -load_pins [list $name] -buffer_cell $port_hold_buffer \
+        -buffer_name input_hold_$endpoint_added -net_name input_hold_net_$endpoint_added
+    }
+  }
+  puts "port hold buffers: $added, endpoint hold buffers: $endpoint_added"
+}
+
 # Shift mode adds the removal checks of the reset synchronizers from the
 # pins. Every other constraint of the shift SDC replaces a functional one,
 # so only the functional exceptions are taken away first: those from the
@@ -293,51 +385,6 @@ foreach from [all_clocks] {
 }
 read_mode shift
 repair_on_extraction hold
-
-# The resizer leaves a hold miss at an output port behind its port buffer
-# alone. A level that sets port_hold_buffer puts that buffer at each such
-# port, as many as the last extraction's slack asks for at port_hold_step
-# each. Input ports get the same where a level lists them in
-# port_input_hold_margin, as pairs of a port pattern and its margin, the
-# first match binding.
-proc input_hold_margin {port} {
-  if {![info exists ::port_input_hold_margin]} {
-    return ""
-  }
-  foreach {pattern margin} $::port_input_hold_margin {
-    if {[string match $pattern $port]} {
-      return $margin
-    }
-  }
-  return ""
-}
-
-if {[info exists port_hold_buffer]} {
-  set needs {}
-  foreach mode {func shift} {
-    set channel [open $out/fix_${before_tag}_${mode}_ports.txt]
-    foreach {port slack} [read $channel] {
-      set input [expr {[get_property [get_ports $port] direction] eq "input"}]
-      set margin [expr {$input ? [input_hold_margin $port] : $hold_margin}]
-      if {$margin eq "" || $slack >= $margin} continue
-      set count [expr {int(ceil(($margin - $slack) / $port_hold_step))}]
-      if {![dict exists $needs $port] || [dict get $needs $port] < $count} {
-        dict set needs $port $count
-      }
-    }
-    close $channel
-  }
-  set added 0
-  dict for {port count} $needs {
-    puts "port $port: $count hold buffers"
-    for {set i 0} {$i < $count} {incr i} {
-      incr added
-      insert_buffer -net [get_nets $port] -buffer_cell $port_hold_buffer \
-        -buffer_name port_hold_$added -net_name port_hold_net_$added
-    }
-  }
-  puts "port hold buffers: $added"
-}
 
 # ----------------------------------------------------------------------------
 # Legalization
