@@ -26,7 +26,7 @@ erb_bank,exceptions,6
 erb_bank,hold_slack_ns,0.039189
 erb_bank,max_delays_ns,4
 erb_bank,period_ns,8.333
-erb_bank,power_mw,11.1753
+erb_bank,power_mw,10.8862
 erb_bank,setup_slack_ns,0.375906
 erb_bank,synth_cells,8057
 erb_bank,timed_endpoints,11195
