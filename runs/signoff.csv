@@ -42,7 +42,7 @@ erb_bank_eco,exceptions,6
 erb_bank_eco,hold_slack_ns,0.045868
 erb_bank_eco,max_delays_ns,4
 erb_bank_eco,period_ns,8.333
-erb_bank_eco,power_mw,11.4738
+erb_bank_eco,power_mw,11.1614
 erb_bank_eco,setup_slack_ns,0.263601
 erb_bank_eco,synth_cells,8057
 erb_bank_eco,timed_endpoints,11195
