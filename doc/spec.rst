@@ -1442,7 +1442,11 @@ flat, the port budgets of the core clock's inputs count from the register neares
 arrival of all registers, the banks' included, and that register is clocked 0.17 ns earlier at fast
 than the one that the top alone picks (run F9). The fabric, ready and scan inputs therefore get a
 margin of 0.22 ns, and the rest 0.12 ns, because every buffer on ``rst_n`` also delays its bounded
-path into the banks in shift mode. The top also runs the stage in up to
+path into the banks in shift mode. An input whose setup slack, less the 0.30 ns margin, is under
+0.15 ns for each buffer it needs gets its buffers in front of each endpoint that misses the margin
+instead, as many as that endpoint's own setup slack allows. The ready input needs this, because it
+also feeds the egress output gate, which takes the clock 2.0 ns before its flops, and four buffers at
+the port cost that gate's setup path 0.44 ns (runs T3 and F16). The top also runs the stage in up to
 three rounds while a slack is missed, each on the extraction of the last, so that the wires of the
 last round's new cells are measured rather than estimated. A pin over its capacitance, slew or
 fanout limit at slow also starts another round. A later round repairs setup only where the last
