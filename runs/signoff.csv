@@ -2,19 +2,19 @@ name,figure,value
 erb,bench_append_latency,7
 erb,bench_egress_words_per_cycle,1
 erb,bench_ingress_words_per_cycle,1
-erb,cell_area_um2,822116
+erb,cell_area_um2,817037
 erb,core_area_um2,8.57962e+06
 erb,die_area_um2,8.61597e+06
-erb,excepted_endpoints,468
+erb,excepted_endpoints,476
 erb,exceptions,18
-erb,hold_slack_ns,0.05105
+erb,hold_slack_ns,0.042327
 erb,max_delays_ns,40.333
 erb,period_ns,8.333
-erb,power_mw,126.916
-erb,setup_slack_ns,0.269251
-erb,synth_cells,42980
-erb,timed_endpoints,32044
-erb,wire_length_um,3.76643e+06
+erb,power_mw,92.3597
+erb,setup_slack_ns,0.118092
+erb,synth_cells,25991
+erb,timed_endpoints,32284
+erb,wire_length_um,3.54774e+06
 erb_bank,bench_append_latency,7
 erb_bank,bench_egress_words_per_cycle,1
 erb_bank,bench_ingress_words_per_cycle,1
