@@ -11,43 +11,58 @@ at the top.
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
 The picture shows the routed top of release 1.1 with its filler and fill, before the late-kit ECO
-(run F15, die 3,595.2 x 2,396.5 um), and the bank in its four places, stacked between the west and
+(run F16, die 3,595.2 x 2,396.5 um), and the bank in its four places, stacked between the west and
 east strips above a 211.7 um band that holds the two context SRAMs. SRAMs are blue, flops green and
 other cells and filler grey. `make picture PICTURE_DIR=build PICTURE_STAGE=final` draws it.
 
 ## Status
 
 Release 1.0 (commit `3ac3ebc`) is the signed-off design, with the strip row listed, and its figures
-follow below. Main holds the work of release 1.1, which is **not built to GDS and not signed off**.
-Release 1.1 gates the top's clocks through 121 `sg13g2_slgcp_1` (5,318 of the top's 6,375 RTL
-flip-flops behind a gate, 516 left with a load multiplexer), fills both levels to the kit's density
-rules, gives the bank's abstract antenna figures on its pins, and proves the hold exception on the
-bank reset pins by the assertion `a_bank_quiet_after_reset`. The figures measured so far are given
-in the following table, with release 1.0's beside them. The runs from G17 on were built from commit
-`6624c50`, whose RTL, constraints and flow are those of this commit.
+follow below. Main holds release 1.1, which gates the top's clocks through 121 `sg13g2_slgcp_1`
+(5,318 of the top's 6,375 RTL flip-flops behind a gate, 516 left with a load multiplexer), fills
+both levels to the kit's density rules (Activ fill in the top's GDS), gives the bank's abstract
+antenna figures on its pins, and proves the hold exception on the bank reset pins by the assertion
+`a_bank_quiet_after_reset`. **Release 1.1 is not signed off and not declared.** Both levels were
+built from synthesis to GDS, views and the late-kit ECO from commit `28302af` in one build folder,
+whose RTL, constraints and flow are those of this commit, and the sign-off command and the
+project's checks ran on all four databases:
 
-| Figure | Release 1.0 | Release 1.1 so far | Run |
+- The bank gives **SIGNOFF PASS** before and after the ECO (runs S38 and S39).
+- The top passes every check but mutants before the ECO (run S40): 24 of 30 caught against the
+  bar of 26, with the testbench held as it was for this release. Run S40's verdict read FAIL
+  because the rows of `signoff/pending` for its slack and DRC stood under checks that passed. Both
+  rows were removed, and `--only slack` then passed (run S42).
+- After the ECO the top misses the same mutants and one density rule, M2Fil.h (Metal2 with its
+  fill under 25% in two 800 um windows of the west strip), which passes before the ECO (run S41,
+  SIGNOFF FAIL on DRC, listed). Every other check passes, timing, frozen and levels included.
+- The project's checks pass but the listed strip row (make project-checks and
+  project-checks-eco of this build).
+
+No `make signoff` of one clean checkout has run on release 1.1. The figures are given in the
+following table, with release 1.0's beside each one that moved.
+
+| Figure | Release 1.0 (`3ac3ebc`) | Release 1.1 before the ECO | Release 1.1 after the ECO |
 |---|---|---|---|
-| Top logic cells, flat synthesis | 32,857 | 23,192 | T2 |
-| Top cell area at placement | 714,981 um2 | 632,692 um2 | P26, P28 |
-| Placed WNS, slow, ideal clocks | +0.075 ns | +0.078 ns | P26, P28 |
-| WNS and hold after the tree | +0.175 ns, +0.049 ns | -0.054 ns, +0.047 ns | C14, C15 |
-| WNS after global route, overflow | -0.438 ns, 0 | -0.083 ns, 0; -0.293 ns, 0 with the fill lanes and bank-input diodes merged | G12, G13, G17 |
-| Detailed route, markers and antenna faults | 0 and 0 | 0 and 0 | R8, R9 |
-| Post-route repair, setup at slow and hold at fast | -1.163 ns routed; +0.200 ns and +0.051 ns after two rounds | -0.801 ns routed; -0.086 ns and +0.037 ns after three rounds, final database and GDS written | R8, F13, F15 |
-| Bench runs, coverage | 12 of 12, 99.4% and 99.5% | 12 of 12, 99.4% and 99.5% | T1, T2 |
-| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 | T1, T2 |
-| Bank density, lowest global metal | 28.82% (Metal5, against 35%) | 37.51% after the ECO, every rule met | D1, E4 |
-| Top density | not measured | every metal rule met; Activ 34.08% against 35% (AFil.g), no Activ fill yet | D2 |
+| Top setup, slow, func (sign-off) | +0.269 ns (S26); +0.260 ns after the ECO (S28) | +0.118 ns (S40) | +0.082 ns (S41) |
+| Top hold, fast (sign-off) | +0.051 ns (S26); +0.041 ns after the ECO (S28) | +0.042 ns (S40) | +0.047 ns (S41) |
+| Bank setup and hold (sign-off) | +0.376 and +0.039 ns (S25); +0.264 and +0.046 ns (S27) | +0.376 and +0.039 ns (S38) | +0.264 and +0.046 ns (S39) |
+| Flat timing, func slow setup and fast hold | +0.200 and +0.032 ns; +0.184 and +0.038 ns after the ECO | +0.063 and +0.033 ns | +0.073 and +0.039 ns |
+| Top power, workload | 126.916 mW (S26); 129.254 mW (S28) | 92.360 mW (S40) | 94.315 mW (S41) |
+| Bank power, workload | 11.175 mW (S25); 11.474 mW (S27) | 10.886 mW (S38) | 11.161 mW (S39) |
+| Top synthesized cells (sign-off) | 42,980 | 25,991 (S40) | unchanged |
+| Top cell area (sign-off) | 822,116 um2 (S26) | 817,037 um2 (S40) | 818,793 um2 (S41) |
+| Die | 8,615,969 um2 | unchanged, band of fourteen rows | unchanged |
+| Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | unchanged |
+| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels, top Activ 36.37% (S38, S40, D3) | bank every rule met (S39); top misses M2Fil.h in two windows (S41), listed |
+| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), listed | the same, listed |
+| Banned cells after the ECO | none | | none at either level |
 
 The band under the bank stack was derived again from the rows that its flops need after gating
 (runs/runs.rst, sections 2.41 and 2.42). The top stays on the outline of release 1.0 (band of
 fourteen rows, 3,595.2 x 2,396.5 um), because it is the only band tried that routed globally at the
-first pass, legalized its tree and kept its timing near met. The strips then start at 33.9%, under
-release 1.0's 37.7%. The merged top routes clean in detail (run R9) and reaches its final database
-and GDS with a setup miss of 0.086 ns at the slow corner in the flow's extraction (run F15). The
-power figure, the sign-off of both levels, the late-kit ECO of the new top and the release run of
-release 1.1 have not run.
+first pass, legalized its tree and kept its timing near met. The strips then start under release
+1.0's. The clock gates take 27% off the top's power, but its final cell area falls by only 5,079
+um2, because the tree stage puts in about twice the hold buffers of release 1.0 (run S40).
 
 ### Release 1.0
 
@@ -169,12 +184,14 @@ project needs and does not contain.
   P14 and P19), and strips at the banks' utilization need the context SRAMs in the west strip,
   where their column blocks Metal2 and Metal4 for about 1,100 north-south nets. The row stays
   listed in `signoff/pending` with its figures.
-- Metal fill: the bank's GDS meets every density rule of the kit before and after the ECO with the
-  project's fill rules (runs D1 and E4, sign-off DRC in S33 and S35). The top's GDS of release 1.1
-  meets every metal rule, but its Activ stands at 34.08% against 35% (AFil.g, run D2), because the
-  top lays no Activ fill; that fill is not built, and sign-off's DRC has not run on the top. Neither
-  the flow's extraction nor sign-off's reads fill. Counted as grounded metal, the fill takes at most
-  0.194 ns off the bank's setup slack of +0.330 ns.
+- Metal fill: both levels meet every density rule of the kit, global and windowed, before the ECO,
+  and the bank after it (sign-off DRC with the density deck in runs S38 to S40). After the ECO the
+  top misses M2Fil.h, the windowed minimum of 25% of Metal2 and its fill, in two 800 um windows of
+  the west strip (run S41), although the ECO's fill adds Metal2 shapes (69,681 against 68,170); the
+  cause is not found yet. The top's Activ comes to
+  36.37% with the fill that `flow/lib/activ_fill.py` adds to its GDS alone (run D3). Neither the
+  flow's extraction nor sign-off's reads fill. Counted as grounded metal, the fill takes at most
+  0.194 ns off the bank's setup slack of +0.330 ns. The top was not measured so.
 - A delay gate is replaced by `sg13g2_buf_2`, and the repair restores the hold it gave only where
   the late extraction misses it (8 hold buffers in the bank), not gate by gate.
 - Antennas: the kit's antenna deck, run on the top's GDS after the ECO with a diode counted only
@@ -185,10 +202,12 @@ project needs and does not contain.
   gates at 200.6 and 200.1. Sign-off's antenna check passes this GDS (S28), since it did not see a
   gate behind the bank's abstract, and passes the other three. The bank's abstract now gives each
   input its gate area and each output its drivers' diffusion, and the top puts a diode beside each
-  bank input before its global route (run A2). A top built so has not been routed in detail, and
-  the deck has not been run on it.
+  bank input before its global route (run A2). The top of release 1.1 is built so, and sign-off's
+  antenna check passes it before and after the ECO (runs S40 and S41). The kit's deck with diodes
+  counted only at the layer judged has not been run on it.
 - Mutants: release 1.1's gated RTL moves the top's draw, and 24 of 30 are caught, under the bar of
-  26 (run T2, listed in `signoff/pending`). The testbench is held as it was for this release. Two
+  26 (runs T2, S40 and S41, listed in `signoff/pending` for `erb` and `erb_eco`). This keeps the
+  top from SIGNOFF PASS in this release. The testbench is held as it was for this release. Two
   survivors are new to the draw, in lines that exist in both releases, and by reading, without a
   proof, neither changes an output: bit 2 of a head cell's byte count in context copy 0 stuck at 0
   (`erb_append.sv:234`), since only bits 5 and 4 are read while the packet is open, and the
