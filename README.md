@@ -33,8 +33,8 @@ project's checks ran on all four databases:
   because the rows of `signoff/pending` for its slack and DRC stood under checks that passed. Both
   rows were removed, and `--only slack` then passed (run S42).
 - After the ECO the top misses the same mutants and one density rule, M2Fil.h (Metal2 with its
-  fill under 25% in two 800 um windows of the west strip), which passes before the ECO (run S41,
-  SIGNOFF FAIL on DRC, listed). Every other check passes, timing, frozen and levels included.
+  fill at 24.60% and 24.37% against 25% in two 800 um windows over the west strip and the banks'
+  west ends), which passes before the ECO (run S41, SIGNOFF FAIL on DRC, listed). Every other check passes, timing, frozen and levels included.
 - The project's checks pass but the listed strip row (make project-checks and
   project-checks-eco of this build).
 
@@ -186,9 +186,10 @@ project needs and does not contain.
   listed in `signoff/pending` with its figures.
 - Metal fill: both levels meet every density rule of the kit, global and windowed, before the ECO,
   and the bank after it (sign-off DRC with the density deck in runs S38 to S40). After the ECO the
-  top misses M2Fil.h, the windowed minimum of 25% of Metal2 and its fill, in two 800 um windows of
-  the west strip (run S41), although the ECO's fill adds Metal2 shapes (69,681 against 68,170); the
-  cause is not found yet. The top's Activ comes to
+  top misses M2Fil.h, the windowed minimum of 25% of Metal2 and its fill, at 24.60% and 24.37% in
+  two 800 um windows over the west strip and the banks' west ends (run S41). The top's own ECO
+  lays more Metal2 fill than its build (69,681 shapes against 68,170), and the bank's ECO about
+  1,000 fewer (26,785 against 27,799); the cause is not confirmed. The top's Activ comes to
   36.37% with the fill that `flow/lib/activ_fill.py` adds to its GDS alone (run D3). Neither the
   flow's extraction nor sign-off's reads fill. Counted as grounded metal, the fill takes at most
   0.194 ns off the bank's setup slack of +0.330 ns. The top was not measured so.
