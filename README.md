@@ -20,7 +20,7 @@ other cells and filler grey. `make picture PICTURE_DIR=build PICTURE_STAGE=final
 Release 1.0 (commit `3ac3ebc`) is the signed-off design, with the strip row listed, and its figures
 follow below. Main holds release 1.1, which gates the top's clocks through 121 `sg13g2_slgcp_1`
 (5,318 of the top's 6,375 RTL flip-flops behind a gate, 516 left with a load multiplexer), fills
-both levels to the kit's density rules (Activ fill in the top's GDS), gives the bank's abstract
+both levels for the kit's density rules (Activ fill in the top's GDS), gives the bank's abstract
 antenna figures on its pins, and proves the hold exception on the bank reset pins by the assertion
 `a_bank_quiet_after_reset`. **Release 1.1 is not signed off and not declared.** Both levels were
 built from synthesis to GDS, views and the late-kit ECO from commit `28302af` in one build folder,
@@ -34,7 +34,8 @@ project's checks ran on all four databases:
   rows were removed, and `--only slack` then passed (run S42).
 - After the ECO the top misses the same mutants and one density rule, M2Fil.h (Metal2 with its
   fill at 24.60% and 24.37% against 25% in two 800 um windows over the west strip and the banks'
-  west ends), which passes before the ECO (run S41, SIGNOFF FAIL on DRC, listed). Every other check passes, timing, frozen and levels included.
+  west ends), which passes before the ECO (run S41, SIGNOFF FAIL on DRC, listed). Every other
+  check passes, timing, frozen and levels included.
 - The project's checks pass but the listed strip row (make project-checks and
   project-checks-eco of this build).
 
@@ -62,7 +63,8 @@ The band under the bank stack was derived again from the rows that its flops nee
 fourteen rows, 3,595.2 x 2,396.5 um), because it is the only band tried that routed globally at the
 first pass, legalized its tree and kept its timing near met. The strips then start under release
 1.0's. The clock gates take 27% off the top's power, but its final cell area falls by only 5,079
-um2, because the tree stage puts in about twice the hold buffers of release 1.0 (run S40).
+um2. The tree stage puts in about twice the hold buffers of release 1.0's trees, which is the
+likely cause, but the area has not been split by cell type to show it (run S40).
 
 ### Release 1.0
 
