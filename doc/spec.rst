@@ -1524,8 +1524,8 @@ Layer       Shapes (um)                           Fill apart   From other
                                                                metal
 ==========  ====================================  ===========  ==============
 Metal1      5 x 2.2, 2.4 x 2.2, 1.2 x 1.2         0.6 um       0.5 um
-Metal2      5 x 5, 5 x 4, 5 x 3, 5 x 2, 3 x 1.5,  0.6 um       1.2 um
-            2 x 1
+Metal2      5 x 5, 5 x 4, 5 x 3, 5 x 2, 3 x 1.5,  0.6 um       1.2 um (bank),
+            2 x 1                                              0.6 um (top)
 Metal3      the same                              0.6 um       0.8 um
 Metal4      the same                              0.6 um       2.0 um
 Metal5      the same                              0.6 um       1.5 um
@@ -1542,6 +1542,15 @@ bounded by an extraction that counts every fill shape as grounded metal. With 0.
 that bound took 0.347 ns off the bank's worst setup slack (link memory read to ``np_next``), and
 with the spacings of the table it takes 0.194 ns. Metal4 and Metal5, which carry the long wires,
 cost the most per shape. Hold gains slightly.
+
+The top takes the same rules but keeps its Metal2 fill 0.6 um from other metal
+(``flow/erb/fill.tcl``). The strips' cells leave Metal2 crowded with short jogs and via pads, where
+fill 1.2 um away covered only 3 to 8% of the area. The two windows over the west strip and the
+banks' west ends, at (0, 400) and (0, 800), then read 25.26% and 25.36% before the ECO and 24.60%
+and 24.37% after it, because the bank's ECO lays about 16,300 um2 less Metal2 fill than its build.
+On the top after the ECO, the grounded-fill bound takes 0.107 ns off the worst setup slack with the
+shared rules and 0.126 ns with 0.6 um on Metal2 (a reset recovery path into ``eg_tdata``), and
+0.009 and 0.014 ns off the fast hold slack.
 
 The installed fill tool keeps its distance from wires, vias and cell shapes, but passes over fill
 obstructions and the level's own pins. Each keep-out is therefore drawn as a special wire of a

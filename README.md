@@ -10,8 +10,9 @@ at the top.
 
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
-The picture shows the routed top of release 1.1 with its filler and fill, before the late-kit ECO
-(run F16, die 3,595.2 x 2,396.5 um), and the bank in its four places, stacked between the west and
+The picture shows the cells of the routed top of release 1.1 with its filler, before the late-kit
+ECO (run F16, die 3,595.2 x 2,396.5 um; run D4 changed only the metal fill, which is not drawn),
+and the bank in its four places, stacked between the west and
 east strips above a 211.7 um band that holds the two context SRAMs. SRAMs are blue, flops green and
 other cells and filler grey. `make picture PICTURE_DIR=build PICTURE_STAGE=final` draws it.
 
@@ -23,19 +24,15 @@ follow below. Main holds release 1.1, which gates the top's clocks through 121 `
 both levels for the kit's density rules (Activ fill in the top's GDS), gives the bank's abstract
 antenna figures on its pins, and proves the hold exception on the bank reset pins by the assertion
 `a_bank_quiet_after_reset`. **Release 1.1 is not signed off and not declared.** Both levels were
-built from synthesis to GDS, views and the late-kit ECO from commit `28302af` in one build folder,
-whose RTL, constraints and flow are those of this commit, and the sign-off command and the
-project's checks ran on all four databases:
+built from synthesis to GDS, views and the late-kit ECO from commit `28302af` in one build folder.
+The top's final stage, GDS, views and ECO were then built again from commit `082b62a`, which keeps
+the top's Metal2 fill 0.6 um from other metal, and the RTL, constraints and flow of the build are
+those of this commit. The sign-off command and the project's checks ran on all four databases:
 
 - The bank gives **SIGNOFF PASS** before and after the ECO (runs S38 and S39).
-- The top passes every check but mutants before the ECO (run S40): 24 of 30 caught against the
-  bar of 26, with the testbench held as it was for this release. Run S40's verdict read FAIL
-  because the rows of `signoff/pending` for its slack and DRC stood under checks that passed. Both
-  rows were removed, and `--only slack` then passed (run S42).
-- After the ECO the top misses the same mutants and one density rule, M2Fil.h (Metal2 with its
-  fill at 24.60% and 24.37% against 25% in two 800 um windows over the west strip and the banks'
-  west ends), which passes before the ECO (run S41, SIGNOFF FAIL on DRC, listed). Every other
-  check passes, timing, frozen and levels included.
+- The top passes every check but mutants before and after the ECO (runs S43 and S45, SIGNOFF
+  OPEN): 24 of 30 caught against the bar of 26, with the testbench held as it was for this
+  release. Timing, density, frozen and levels all pass.
 - The project's checks pass but the listed strip row (make project-checks and
   project-checks-eco of this build).
 
@@ -44,17 +41,17 @@ following table, with release 1.0's beside each one that moved.
 
 | Figure | Release 1.0 (`3ac3ebc`) | Release 1.1 before the ECO | Release 1.1 after the ECO |
 |---|---|---|---|
-| Top setup, slow, func (sign-off) | +0.269 ns (S26); +0.260 ns after the ECO (S28) | +0.118 ns (S40) | +0.082 ns (S41) |
-| Top hold, fast (sign-off) | +0.051 ns (S26); +0.041 ns after the ECO (S28) | +0.042 ns (S40) | +0.047 ns (S41) |
+| Top setup, slow, func (sign-off) | +0.269 ns (S26); +0.260 ns after the ECO (S28) | +0.118 ns (S43) | +0.082 ns (S45) |
+| Top hold, fast (sign-off) | +0.051 ns (S26); +0.041 ns after the ECO (S28) | +0.042 ns (S43) | +0.047 ns (S45) |
 | Bank setup and hold (sign-off) | +0.376 and +0.039 ns (S25); +0.264 and +0.046 ns (S27) | +0.376 and +0.039 ns (S38) | +0.264 and +0.046 ns (S39) |
 | Flat timing, func slow setup and fast hold | +0.200 and +0.032 ns; +0.184 and +0.038 ns after the ECO | +0.063 and +0.033 ns | +0.073 and +0.039 ns |
-| Top power, workload | 126.916 mW (S26); 129.254 mW (S28) | 92.360 mW (S40) | 94.315 mW (S41) |
+| Top power, workload | 126.916 mW (S26); 129.254 mW (S28) | 92.360 mW (S43) | 94.315 mW (S45) |
 | Bank power, workload | 11.175 mW (S25); 11.474 mW (S27) | 10.886 mW (S38) | 11.161 mW (S39) |
-| Top synthesized cells (sign-off) | 42,980 | 25,991 (S40) | unchanged |
-| Top cell area (sign-off) | 822,116 um2 (S26) | 817,037 um2 (S40) | 818,793 um2 (S41) |
+| Top synthesized cells (sign-off) | 42,980 | 25,991 (S43) | unchanged |
+| Top cell area (sign-off) | 822,116 um2 (S26) | 817,037 um2 (S43) | 818,793 um2 (S45) |
 | Die | 8,615,969 um2 | unchanged, band of fourteen rows | unchanged |
 | Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | unchanged |
-| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels, top Activ 36.37% (S38, S40, D3) | bank every rule met (S39); top misses M2Fil.h in two windows (S41), listed |
+| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels (S38, S43), top Activ 36.37% (D3), top Metal2 lowest window 29.75% | every rule met at both levels (S39, S45), top Metal2 lowest window 29.19% |
 | Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), listed | the same, listed |
 | Banned cells after the ECO | none | | none at either level |
 
@@ -186,15 +183,17 @@ project needs and does not contain.
   P14 and P19), and strips at the banks' utilization need the context SRAMs in the west strip,
   where their column blocks Metal2 and Metal4 for about 1,100 north-south nets. The row stays
   listed in `signoff/pending` with its figures.
-- Metal fill: both levels meet every density rule of the kit, global and windowed, before the ECO,
-  and the bank after it (sign-off DRC with the density deck in runs S38 to S40). After the ECO the
-  top misses M2Fil.h, the windowed minimum of 25% of Metal2 and its fill, at 24.60% and 24.37% in
-  two 800 um windows over the west strip and the banks' west ends (run S41). The top's own ECO
-  lays more Metal2 fill than its build (69,681 shapes against 68,170), and the bank's ECO about
-  1,000 fewer (26,785 against 27,799); the cause is not confirmed. The top's Activ comes to
+- Metal fill: both levels meet every density rule of the kit, global and windowed, before and
+  after the ECO (sign-off DRC with the density deck in runs S38, S39, S43 and S45). With the
+  shared rules the top's Metal2 stood at 25.26% in two 800 um windows over the west strip and the
+  banks' west ends, and fell to 24.37% after the ECO (run S41), because the bank's ECO lays less
+  Metal2 fill. The top now keeps its Metal2 fill 0.6 um from other metal, and those windows read
+  30.90% and 30.13% (run D4, runs/runs.rst sections 2.54 and 2.55). The top's Activ comes to
   36.37% with the fill that `flow/lib/activ_fill.py` adds to its GDS alone (run D3). Neither the
   flow's extraction nor sign-off's reads fill. Counted as grounded metal, the fill takes at most
-  0.194 ns off the bank's setup slack of +0.330 ns. The top was not measured so.
+  0.194 ns off the bank's setup slack of +0.330 ns, and 0.126 ns off the top's +0.073 ns after the
+  ECO, which the bound turns to -0.053 ns on a reset recovery path. Floating fill couples less
+  than grounded fill, and no repair was made for the bound.
 - A delay gate is replaced by `sg13g2_buf_2`, and the repair restores the hold it gave only where
   the late extraction misses it (8 hold buffers in the bank), not gate by gate.
 - Antennas: the kit's antenna deck, run on the top's GDS after the ECO with a diode counted only
@@ -206,11 +205,11 @@ project needs and does not contain.
   gate behind the bank's abstract, and passes the other three. The bank's abstract now gives each
   input its gate area and each output its drivers' diffusion, and the top puts a diode beside each
   bank input before its global route (run A2). The top of release 1.1 is built so, and sign-off's
-  antenna check passes it before and after the ECO (runs S40 and S41). The kit's deck with diodes
-  counted only at the layer judged has not been run on it.
+  antenna check passes it before and after the ECO (runs S40, S41, S43 and S45). The kit's deck
+  with diodes counted only at the layer judged has not been run on it.
 - Mutants: release 1.1's gated RTL moves the top's draw, and 24 of 30 are caught, under the bar of
-  26 (runs T2, S40 and S41, listed in `signoff/pending` for `erb` and `erb_eco`). This keeps the
-  top from SIGNOFF PASS in this release. The testbench is held as it was for this release. Two
+  26 (runs T2, S40, S41, S43 and S45, listed in `signoff/pending` for `erb` and `erb_eco`). This
+  keeps the top from SIGNOFF PASS in this release. The testbench is held as it was for this release. Two
   survivors are new to the draw, in lines that exist in both releases, and by reading, without a
   proof, neither changes an output: bit 2 of a head cell's byte count in context copy 0 stuck at 0
   (`erb_append.sv:234`), since only bits 5 and 4 are read while the packet is open, and the
