@@ -26,13 +26,13 @@ antenna figures on its pins, and proves the hold exception on the bank reset pin
 `a_bank_quiet_after_reset`. **Release 1.1 is not signed off and not declared.** Both levels were
 built from synthesis to GDS, views and the late-kit ECO from commit `28302af` in one build folder.
 The top's final stage, GDS, views and ECO were then built again from commit `082b62a`, which keeps
-the top's Metal2 fill 0.6 um from other metal, and the RTL, constraints and flow of the build are
-those of this commit. The sign-off command and the project's checks ran on all four databases:
+the top's Metal2 fill 0.6 um from other metal. No RTL, constraint or flow file has changed since
+that commit. The sign-off command and the project's checks ran on all four databases:
 
 - The bank gives **SIGNOFF PASS** before and after the ECO (runs S38 and S39).
 - The top passes every check but mutants before and after the ECO (runs S43 and S45, SIGNOFF
   OPEN): 24 of 30 caught against the bar of 26, with the testbench held as it was for this
-  release. Timing, density, frozen and levels all pass.
+  release. Timing and density pass at both, and the ECO's frozen table and level record pass.
 - The project's checks pass but the listed strip row (make project-checks and
   project-checks-eco of this build).
 
@@ -51,7 +51,7 @@ following table, with release 1.0's beside each one that moved.
 | Top cell area (sign-off) | 822,116 um2 (S26) | 817,037 um2 (S43) | 818,793 um2 (S45) |
 | Die | 8,615,969 um2 | unchanged, band of fourteen rows | unchanged |
 | Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | unchanged |
-| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels (S38, S43), top Activ 36.37% (D3), top Metal2 lowest window 29.75% | every rule met at both levels (S39, S45), top Metal2 lowest window 29.19% |
+| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels (S38, S43), top Activ 36.37% (D3), top Metal2 lowest window 29.75% (runs/runs.rst 2.54) | every rule met at both levels (S39, S45), top Metal2 lowest window 29.19% (2.55) |
 | Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), listed | the same, listed |
 | Banned cells after the ECO | none | | none at either level |
 
