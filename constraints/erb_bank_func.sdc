@@ -42,24 +42,27 @@ if {![info exists ::block_views] || !$::block_views} {
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every bank port is registered on both sides of the boundary, so each budget
-# is the top's share of one register-to-register path, placed at the top's
-# floorplan (banks stacked at a 580 um pitch, 300 um west and 220 um east strips).
+# is the top's share of one register-to-register path. At the top's floorplan
+# the banks stand at a 548.1 um pitch between a 517.4 um west strip and a
+# 304.8 um east strip, so a port register lies at most one strip width across
+# and one bank pitch along from its pin: 1.07 mm west and 0.85 mm east.
 #
-#   top launch to bank input register
+#   top launch to bank input register (west)
 #     clock to Q, sg13g2_sdfrbpq_1 at slow            0.55 ns
-#     strip and channel wire, up to 1.0 mm, buffered   0.65 ns
+#     strip and channel wire, 1.07 mm, buffered        0.70 ns
 #     5% derate                                        0.06 ns
-#     top share                                        1.26 ns -> 2.5 ns budget
-#   bank output register to top capture
-#     wire from the edge pin, up to 1.0 mm, buffered   0.65 ns
+#     top share                                        1.31 ns -> 2.5 ns budget
+#   bank output register to top capture (east)
+#     wire from the edge pin, 0.85 mm, buffered        0.55 ns
 #     bank select mux at the egress capture            0.45 ns
 #     setup of the capture flop                        0.15 ns
 #     5% derate                                        0.06 ns
-#     top share                                        1.31 ns -> 2.5 ns budget
+#     top share                                        1.21 ns -> 2.5 ns budget
 #
-# The 2.5 ns budgets leave the bank 5.58 ns (8.333 - 0.25 - 2.5) for its own
-# part, which at the outputs includes 2.9 mm from the capture flops of the
-# west SRAM to the east edge.
+# Both shares stay more than 1 ns under their budgets, so the 2.5 ns budgets
+# hold on this floorplan. They leave the bank 5.58 ns (8.333 - 0.25 - 2.5)
+# for its own part, which at the outputs includes 2.9 mm from the capture
+# flops of the west SRAM to the east edge.
 set outside [at_mean_arrival clk]
 
 set west_inputs  [get_ports {wr_valid wr_addr* wr_data* lk_* al_pop dr_*}]

@@ -278,10 +278,11 @@ module erb_apb
   // Handshake and registers
   // --------------------------------------------------------------------------
   // After a core reset the port side may still raise a request from its
-  // stale view of core_ready, up to two pclk cycles after the reset asserts.
-  // Arming ends only with the request seen low, so such a request is
-  // abandoned by the port side and never served. This holds when rst_n lasts
-  // at least 30 ns at the pin. core_ready rises when arming ends.
+  // stale view of core_ready, up to three pclk edges after the reset asserts
+  // when u_ready_sync takes its first sample late. Arming ends only with the
+  // request seen low, so such a request is abandoned by the port side and
+  // never served. This holds when rst_n lasts at least 43.3 ns at the pin,
+  // which the 80 ns minimum covers. core_ready rises when arming ends.
   typedef enum logic [1:0] {
     CORE_ARM  = 2'd0,
     CORE_IDLE = 2'd1,

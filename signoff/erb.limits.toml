@@ -1,7 +1,8 @@
 # Egress reassembly buffer, top level: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+# Planned cells: the requirements' estimate of 14,000 at the top
+cells = 14000
 
 [limits]
 ir_drop_pct = 1.5

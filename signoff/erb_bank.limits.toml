@@ -1,7 +1,8 @@
 # Egress reassembly buffer, bank partition: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+# Planned cells: the requirements' estimate of 15,000 a partition
+cells = 15000
 
 [limits]
 ir_drop_pct = 1.5

@@ -120,15 +120,6 @@ set port_input_hold_margin {
   *         0.12
 }
 
-# Sign-off's fast corner keeps the extraction's resistance and scales only
-# its capacitance, by 0.88. With resistance at 0.83, the trunk's long wires
-# to the west tree read 0.1 ns short, and nine hold paths from the banks to
-# the allocator passed here and missed by up to 0.059 ns there (run S12).
-set rc_factors {
-  slow {1.17 1.10 1.15}
-  fast {1.00 0.88 0.88}
-}
-
 # Diodes at the partition edge: "inputs" beside the first gate of each input,
 # "block_loads" beside each gate that a block drives, "block_inputs" beside
 # each input of a hardened block

@@ -111,7 +111,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/final_pg.v
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 # Each corner gets the scaled extraction of the post-route repair, and the
-# nominal extraction stays for the abstract's timing views.
+# nominal extraction stays for the typical timing view.
 extract_corners final
 write_spef $out/final.spef
 

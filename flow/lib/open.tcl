@@ -83,18 +83,17 @@ proc set_routing_rc {} {
   set_routing_layers -signal $::min_routing_layer-[global_route_top]
 }
 
-# The kit's extraction rules are nominal only. Its max and min rule sets for
-# OpenRCX differ from its nominal set by about 17% in resistance, 15% in
-# ground capacitance and 10% in coupling capacitance, so one nominal
-# extraction is scaled by those factors for the slow and the fast corner.
-# adjust_rc scales the extracted values, not the last scaled ones, and its
-# resistance factor would also hold for a later extraction, so it is set
-# back to one at the end. A level may set its own factors.
-if {![info exists rc_factors]} {
-  set rc_factors {
-    slow {1.17 1.10 1.15}
-    fast {0.83 0.90 0.85}
-  }
+# The kit's extraction rules are nominal only. Sign-off extracts with them
+# and scales the capacitance alone, by 1.12 at slow and 0.88 at fast, so
+# every level scales its one nominal extraction by the same factors
+# (resistance, coupling, ground). The repair, the SPEFs and the timing views
+# that the top and flat timing read then see sign-off's wires. adjust_rc
+# scales the extracted values, not the last scaled ones, and its resistance
+# factor would also hold for a later extraction, so it is set back to one at
+# the end.
+set rc_factors {
+  slow {1.00 1.12 1.12}
+  fast {1.00 0.88 0.88}
 }
 
 proc extract_corners {tag} {
