@@ -243,7 +243,8 @@ since E0.
 
 The register port is an APB3 slave on ``pclk`` with 32-bit registers at word addresses. Every access
 has wait states while its request crosses to ``clk`` and the answer crosses back, and it completes
-within 16 ``pclk`` cycles of its setup phase. A write takes effect in the core before the access
+within 16 ``pclk`` cycles of its setup phase, counted from the edge that samples the setup phase
+to the edge that samples ``apb_pready`` high. A write takes effect in the core before the access
 completes, and a read returns the value that the core samples during the access. Bits outside a
 register's fields are ignored on a write and read as 0. The error cases are given in the following
 table.

@@ -277,7 +277,8 @@ All                       89,689                80,298
 
 At 96 the bank places 7,501 logic cells, 2,161 buffers and 434 ties, and the top 31,596 logic
 cells, 7,701 buffers and 617 ties (run P10). Both totals lie above 74,000, and 96 is the accepted setting nearest to it. The buffer then holds
-24 KB, and the field widths of section 5 stay as they are.
+24 KB, and the field widths of section 5 stay as they are. At 128 cells a bank they would bound a
+packet at 511 cells (section 5.5).
 
 4 Pipelines
 ===========
@@ -590,7 +591,8 @@ bytes         6       bytes_m1 of a cell, 0 to 63
 
 Because ``MAX_CELLS`` is 9 bits, it can be set above the 384 cells of the buffer, and the buffer then
 bounds the longest packet that can be delivered. A packet that fills the whole buffer is delivered
-when ``MAX_CELLS`` is at least 384 and no other packet holds a cell.
+when ``MAX_CELLS`` is at least 384 and no other packet holds a cell. At 128 cells a bank the longest packet is
+511 cells, the largest ``MAX_CELLS``.
 
 6 Buffer Management
 ===================
@@ -871,9 +873,11 @@ port cross inverted, so a synchronizer that restarts at zero reads as "still rai
 After ``rst_n`` the core side of the register port starts in an arming state and serves no request
 until it has seen the request low. For this to hold, the register port must not raise a request from
 its stale view of the core after the arming state has sampled the request. The port can raise one
-up to two pclk periods (40 ns) after ``rst_n`` falls, and the arming sample is taken at the first clk
-edge after the core reset is released, at least the reset length plus two clk periods (16.7 ns)
-after the fall. The reset must therefore last at least 23.3 ns. The specified minimum is 80 ns (10
+while its synchronized view of the core is still high. With a late first sample in that two-stage
+synchronizer, the view stays high through the third pclk edge, so a request can be raised up to
+three pclk periods (60 ns) after ``rst_n`` falls. The arming sample is taken at the first clk edge
+after the core reset is released, at least the reset length plus two clk periods (16.7 ns) after the
+fall. The reset must therefore last at least 43.3 ns. The specified minimum is 80 ns (10
 clk cycles, 4 pclk cycles), which also lets the register port see the core reset, since its view of
 the core stays low for at least the reset length plus 41.7 ns.
 
@@ -888,7 +892,7 @@ The following table gives the minimum lengths.
 ========  ==========  ======================================================================
 Reset     Minimum     Reason
 ========  ==========  ======================================================================
-rst_n     80 ns       the arming sample of the register port (23.3 ns), with margin
+rst_n     80 ns       the arming sample of the register port (43.3 ns), with margin
 
 presetn   60 ns       the register port's two-stage reset synchronizer and one sample
 ========  ==========  ======================================================================
@@ -1346,28 +1350,19 @@ of the technology LEF, scaled in the same way. With nominal capacitance the flow
 the bank's link read path, where sign-off measured -0.554 ns (run R1).
 
 The ``fix`` stage extracts the routed wires with the kit's nominal rules and scales the result for
-each corner somewhat beyond sign-off, because the kit's maximum and minimum rule sets differ from
-the nominal one by about 17% in resistance, 15% in ground and 10% in coupling capacitance. The
-factors are given in the following table. The ``final`` stage writes the same scaled extraction
-for each corner (``final_slow.spef``, ``final_fast.spef``), which flat timing reads, and the nominal
-extraction (``final.spef``), from which the timing views of the abstract are written. Those views
-therefore carry nominal wire parasitics at every corner, and only flat timing sees the bank's own
-wires at the RC spread of each corner.
+each corner as sign-off does, with the resistance kept and the ground and coupling capacitance
+scaled by the corner's factor. Both levels take the factors of the following table. The ``final``
+stage writes the same scaled extraction for each corner (``final_slow.spef``, ``final_fast.spef``),
+from which flat timing and the slow and fast timing views of the abstract are read, and the nominal
+extraction (``final.spef``), from which the typical view is written. The bank's views and SPEFs
+therefore carry sign-off's wire parasitics at each corner.
 
 ======  ==========================  ==========  ====================  ======================
 Corner  Estimates, capacitance      Resistance  Ground capacitance    Coupling capacitance
 ======  ==========================  ==========  ====================  ======================
-slow    1.12                        1.17        1.15                  1.10
-fast    0.88                        0.83        0.85                  0.90
-fast,   0.88                        1.00        0.88                  0.88
-top
+slow    1.12                        1.00        1.12                  1.12
+fast    0.88                        1.00        0.88                  0.88
 ======  ==========================  ==========  ====================  ======================
-
-The top's fast corner keeps the extracted resistance and scales the capacitance by 0.88, as
-sign-off does. Its clock trunk to the west tree runs on long wires, whose delay the resistance
-factor of 0.83 put 0.1 ns early, so the repair saw +0.020 ns of hold on nine paths from the banks to
-the allocator that sign-off measured at -0.059 ns (run S12). The bank keeps the rule sets' factors,
-with which it signed off.
 
 12.3 Edge Diodes and Antennas
 -----------------------------
