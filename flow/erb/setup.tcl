@@ -86,9 +86,11 @@ set scan_group_gap  200.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set global_route_top_layer TopMetal2
-# Metal2 and Metal3 keep the bank's reserves. At 0.30 and 0.25 the detailed
-# router's first pass left 10,727 shorts on Metal2.
-set layer_adjustment  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal2 keeps the bank's reserve. At 0.30 and 0.25 on Metal2 and Metal3 the
+# detailed router's first pass left 10,727 shorts on Metal2. Metal3 carries
+# the east-west wires of the band under the stack, and at 0.50 four of its
+# gcells above the context SRAMs overflowed by one track (run G18).
+set layer_adjustment  {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set full_reroute      1
 
 # ----------------------------------------------------------------------------
