@@ -156,8 +156,8 @@ The receive port frames the words of a link by the following rules:
 * A port holds at most four cells that it has not yet passed on for append, and it passes a cut cell
   on at most once every four cycles. A header that arrives while four are held is refused. It spends
   the link's credit, and its cell is dropped and counted in ``CRC_ERRORS`` as a cut cell would be, or
-  in ``NO_CREDIT`` when the link held no credit. Only a link that cuts cells in quick succession
-  reaches the limit, and which of its headers is refused depends on the state inside the port.
+  in ``NO_CREDIT`` when the link held no credit. A header can be refused only when its link has cut
+  at least four cells in the 18 cycles before it, counting a cell that the header itself cuts.
 
 3.4 Credits
 -----------

@@ -614,9 +614,13 @@ next cell's index never waits behind the cut cell's pop, even when all four link
 into one bank.
 
 A receive port holds at most four cells that it has not yet passed to the append engine, and it
-passes a cut cell on at most once every four cycles. A link that cuts cells in quick succession can
-therefore reach the limit. A header is refused when the port holds four such cells and passes none
-on in that cycle. The refused header spends its credit like any other, no cell is popped for it,
+passes a cut cell on at most once every four cycles. A header is refused when the port holds four
+such cells and passes none on in that cycle. A cut cell waits behind up to three earlier ones, behind
+the live cell's CRC request and behind rows of ended cells that the crossbar has not yet taken, so a
+header can be refused only when its link has cut at least four cells in the 18 cycles before it,
+counting a cell that the header itself cuts. The bound holds in cycles and in valid words, while
+every allocator answer returns within 6 cycles of its header and the crossbar takes a row within 3
+cycles. The crossbar's figure follows from its round-robin, and the allocator's is not proven. The refused header spends its credit like any other, no cell is popped for it,
 and its cell is dropped and counted in ``CRC_ERRORS``, or in ``NO_CREDIT`` when the link held no
 credit.
 

@@ -18,19 +18,19 @@ erb,wire_length_um,3.54774e+06
 erb_bank,bench_append_latency,7
 erb_bank,bench_egress_words_per_cycle,1
 erb_bank,bench_ingress_words_per_cycle,1
-erb_bank,cell_area_um2,296789
+erb_bank,cell_area_um2,296785
 erb_bank,core_area_um2,1.44248e+06
 erb_bank,die_area_um2,1.46542e+06
 erb_bank,excepted_endpoints,6
 erb_bank,exceptions,6
-erb_bank,hold_slack_ns,0.039189
+erb_bank,hold_slack_ns,0.039246
 erb_bank,max_delays_ns,4
 erb_bank,period_ns,8.333
-erb_bank,power_mw,10.8862
-erb_bank,setup_slack_ns,0.375906
+erb_bank,power_mw,10.8837
+erb_bank,setup_slack_ns,0.32064
 erb_bank,synth_cells,8057
 erb_bank,timed_endpoints,11195
-erb_bank,wire_length_um,1.28112e+06
+erb_bank,wire_length_um,1.2811e+06
 erb_bank_eco,bench_append_latency,7
 erb_bank_eco,bench_egress_words_per_cycle,1
 erb_bank_eco,bench_ingress_words_per_cycle,1
