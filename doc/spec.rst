@@ -1074,13 +1074,14 @@ stand in it as pins, and the bank's fill lanes of section 12.5, which it obstruc
 route north and south across the banks on TopMetal1 between them, and otherwise routes around them
 through the channels, the band and the strips. The lanes leave the top about 10 of the 16 tracks
 that each pair of straps had. The global router keeps part of each layer back for the detailed router, as the following
-table gives.
+table gives. The top's Metal3 keeps less, because the band under the stack is its only east-west
+channel south of the banks.
 
 ==========  ========  ========
 Layer       erb_bank  erb
 ==========  ========  ========
-Metal2      0.65      0.30
-Metal3      0.50      0.25
+Metal2      0.65      0.65
+Metal3      0.50      0.45
 Metal4      0.15      0.15
 Metal5      0.15      0.15
 TopMetal1             0.15

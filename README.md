@@ -11,9 +11,9 @@ at the top.
 ![Top placement with the four routed banks](doc/img/erb_place.png)
 
 The picture shows the cells of the routed top of release 1.1 with its filler, before the late-kit
-ECO (run F16, die 3,595.2 x 2,396.5 um; run D4 changed only the metal fill, which is not drawn),
-and the bank in its four places, stacked between the west and
-east strips above a 211.7 um band that holds the two context SRAMs. SRAMs are blue, flops green and
+ECO (run F18 of commit `46bd605`, die 3,595.2 x 2,396.5 um), and the bank of run F17 in its four
+places, stacked between the west and east strips above a 211.7 um band that holds the two context
+SRAMs. SRAMs are blue, flops green and
 other cells and filler grey. `make picture PICTURE_DIR=build PICTURE_STAGE=final` draws it.
 
 ## Status
@@ -23,37 +23,47 @@ follow below. Main holds release 1.1, which gates the top's clocks through 121 `
 (5,318 of the top's 6,375 RTL flip-flops behind a gate, 516 left with a load multiplexer), fills
 both levels for the kit's density rules (Activ fill in the top's GDS), gives the bank's abstract
 antenna figures on its pins, and proves the hold exception on the bank reset pins by the assertion
-`a_bank_quiet_after_reset`. **Release 1.1 is not signed off and not declared.** Both levels were
-built from synthesis to GDS, views and the late-kit ECO from commit `28302af` in one build folder.
-The top's final stage, GDS, views and ECO were then built again from commit `082b62a`, which keeps
-the top's Metal2 fill 0.6 um from other metal. No RTL, constraint or flow file has changed since
-that commit. The sign-off command and the project's checks ran on all four databases:
+`a_bank_quiet_after_reset`. Every level now scales its extraction by sign-off's RC factors, so the
+bank's timing views and the SPEFs that flat timing reads carry sign-off's wires (specification
+section 12.2). **Release 1.1 is not signed off and not declared.**
 
-- The bank gives **SIGNOFF PASS** before and after the ECO (runs S38 and S39).
-- The top passes every check but mutants before and after the ECO (runs S43 and S45, SIGNOFF
-  OPEN): 24 of 30 caught against the bar of 26, with the testbench held as it was for this
-  release. Timing and density pass at both, and the ECO's frozen table and level record pass.
-- The project's checks pass but the listed strip row (make project-checks and
-  project-checks-eco of this build).
+Both levels were built from synthesis to GDS in one build folder from commit `5d03f34`, with the
+top's global routes and later stages from commit `46bd605` (Metal3 reserve 0.45; the stages before
+them read no changed setting and were stamped again), and the bank's late-kit ECO from the same
+build. No RTL, constraint or flow file has changed since `46bd605`. What was run on them:
+
+- The bank gives **SIGNOFF PASS** before the ECO (run S46).
+- The top passes every group of the sign-off command that was run on it (run S48): timing in both
+  modes at every corner on the corrected views, electrical, clocks, constraints, equivalence,
+  placement, grid, antennas and power. It misses `size`, listed: 23,192 logic cells against 21,000,
+  1.5 times the requirements' 14,000. DRC, the testbench's groups (bench, coverage, mutants,
+  gate-level simulation) and the RTL proof were not run on this database.
+- The bank after the ECO gives SIGNOFF FAIL on two slew pins and the clock slew behind them (run
+  S47, listed), and passes every other check.
+- The top's ECO was not built on this layout, so the top after the ECO has no sign-off here.
+- Flat timing passes in both modes at both corners, the scan shift passes through every chain, and
+  the floorplan check fails only the listed strips.
 
 No `make signoff` of one clean checkout has run on release 1.1. The figures are given in the
-following table, with release 1.0's beside each one that moved.
+following table, with release 1.0's beside each one that moved. The runs of the earlier build of
+release 1.1 on the old views (S43, S45) are in `runs/runs.rst`, sections 2.54 and 2.55.
 
 | Figure | Release 1.0 (`3ac3ebc`) | Release 1.1 before the ECO | Release 1.1 after the ECO |
 |---|---|---|---|
-| Top setup, slow, func (sign-off) | +0.269 ns (S26); +0.260 ns after the ECO (S28) | +0.118 ns (S43) | +0.082 ns (S45) |
-| Top hold, fast (sign-off) | +0.051 ns (S26); +0.041 ns after the ECO (S28) | +0.042 ns (S43) | +0.047 ns (S45) |
-| Bank setup and hold (sign-off) | +0.376 and +0.039 ns (S25); +0.264 and +0.046 ns (S27) | +0.376 and +0.039 ns (S38) | +0.264 and +0.046 ns (S39) |
-| Flat timing, func slow setup and fast hold | +0.200 and +0.032 ns; +0.184 and +0.038 ns after the ECO | +0.063 and +0.033 ns | +0.073 and +0.039 ns |
-| Top power, workload | 126.916 mW (S26); 129.254 mW (S28) | 92.360 mW (S43) | 94.315 mW (S45) |
-| Bank power, workload | 11.175 mW (S25); 11.474 mW (S27) | 10.886 mW (S38) | 11.161 mW (S39) |
-| Top synthesized cells (sign-off) | 42,980 | 25,991 (S43) | unchanged |
-| Top cell area (sign-off) | 822,116 um2 (S26) | 817,037 um2 (S43) | 818,793 um2 (S45) |
+| Top setup, slow, func (sign-off) | +0.269 ns (S26); +0.260 ns after the ECO (S28) | +0.187 ns (S48) | not built |
+| Top hold, fast (sign-off) | +0.051 ns (S26); +0.041 ns after the ECO (S28) | +0.049 ns (S48) | not built |
+| Bank setup and hold (sign-off) | +0.376 and +0.039 ns (S25); +0.264 and +0.046 ns (S27) | +0.321 and +0.039 ns (S46) | +0.502 and +0.045 ns (S47) |
+| Bank slew (sign-off) | met | met (S46) | 2 pins over at slow, 270.55 ps clock slew at typical (S47), listed |
+| Flat timing, func slow setup and fast hold | +0.200 and +0.032 ns; +0.184 and +0.038 ns after the ECO | +0.187 and +0.025 ns | not built |
+| Top power, workload | 126.916 mW (S26); 129.254 mW (S28) | 92.29 mW (S48) | not built |
+| Bank power, workload | 11.175 mW (S25); 11.474 mW (S27) | 10.884 mW (S46) | 11.197 mW (S47) |
+| Top synthesized cells (sign-off) | 42,980 | 23,192 logic against 21,000 (S48), listed | unchanged |
+| Bank synthesized cells | 8,057 | 8,057 against 22,500 (S46) | unchanged |
 | Die | 8,615,969 um2 | unchanged, band of fourteen rows | unchanged |
-| Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | unchanged |
-| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels (S38, S43), top Activ 36.37% (D3), top Metal2 lowest window 29.75% (runs/runs.rst 2.54) | every rule met at both levels (S39, S45), top Metal2 lowest window 29.19% (2.55) |
-| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), listed | the same, listed |
-| Banned cells after the ECO | none | | none at either level |
+| Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | |
+| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met by the bank (S46); top not run on this layout | bank every rule met (S47) |
+| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26) in CI on this commit, listed | the same, listed |
+| Banned cells after the ECO | none | | none in the bank (S47); top not built |
 
 The band under the bank stack was derived again from the rows that its flops need after gating
 (runs/runs.rst, sections 2.41 and 2.42). The top stays on the outline of release 1.0 (band of
@@ -169,7 +179,8 @@ netlists and SPEF in OpenSTA (`scripts/flat_timing.tcl`), the four-state check a
 targets (`scripts/check_floorplan.tcl`) and the banned cells after the ECO
 (`scripts/banned_cells.py`). Each is seen to fail on a case in `tests/cases/`, as is the late kit's
 derivation (`flow/lib/late_kit.py`). The sign-off command is the installed `signoff`, which the
-project needs and does not contain.
+project needs and does not contain. Every ECO and fill script in the tree runs in the build, since each
+layout change was made by building again, and no script of an earlier layout's ECO is kept.
 
 ## Open
 
@@ -183,8 +194,10 @@ project needs and does not contain.
   P14 and P19), and strips at the banks' utilization need the context SRAMs in the west strip,
   where their column blocks Metal2 and Metal4 for about 1,100 north-south nets. The row stays
   listed in `signoff/pending` with its figures.
-- Metal fill: both levels meet every density rule of the kit, global and windowed, before and
-  after the ECO (sign-off DRC with the density deck in runs S38, S39, S43 and S45). With the
+- Metal fill: in the earlier build of release 1.1, both levels met every density rule of the kit,
+  global and windowed, before and after the ECO (sign-off DRC with the density deck in runs S38,
+  S39, S43 and S45). In this build the bank meets them before and after the ECO (S46, S47), and
+  the DRC deck has not run on the rebuilt top. With the
   shared rules the top's Metal2 stood at 25.26% in two 800 um windows over the west strip and the
   banks' west ends, and fell to 24.37% after the ECO (run S41), because the bank's ECO lays less
   Metal2 fill. The top now keeps its Metal2 fill 0.6 um from other metal, and those windows read
@@ -223,6 +236,24 @@ project needs and does not contain.
   until a header sets it, and the walker's next-pointer gate enable stuck at 1
   (`erb_walker.sv:422`), whose fields are read only beside `np_valid`. Release 1.0's testbench
   caught every mutant of the bank's draw (run T1).
+- Bank after the ECO: two pins over their slew limit at slow, `u_free.g_entry[88].u_gate.u_cell/GATE`
+  at 3.648 ns and its `sg13g2_o21ai_1` driver against 2.507 ns, and 270.55 ps of clock slew behind
+  that gate at typical (run S47). The ECO routed the gate's enable net again at 242 fF against
+  53 fF, and the bank's repair has one round. The ECO's first antenna round also stood 38 minutes
+  in one worker of the router. Clearing the routed nets' guides before each antenna round, and a
+  second repair round while a pin is over, follow from this run and are not yet built
+  (runs/runs.rst, section 2.57).
+- Top after the ECO: not built on this layout, so `erb_eco` has no sign-off, flat timing or
+  banned-cell check on this commit.
+- Size: the sign-off size check holds each level to 1.5 times the requirements' estimate (14,000
+  at the top, 15,000 a bank). The top's 23,192 synthesized logic cells miss 21,000, because its
+  units lie near three times their plan in registers (specification section 3), and the row is
+  listed. The bank's 8,057 pass 22,500.
+- Refused headers: the bound of interface section 3.3 (four cuts in 18 cycles) rests on every
+  allocator answer returning within 6 cycles of its header, which no proof or testbench check
+  shows for the whole design. The receive port's assertion `a_rows_by_e4` rests on the same
+  latency. The item is listed as `alloc_answer_latency`.
+
 ## Documents
 
 `doc/spec.rst` (specification), `doc/interface.rst` (ports and registers), `doc/design_review.rst`
