@@ -35,7 +35,7 @@ build. No RTL, constraint or flow file has changed since `46bd605`. What was run
 - The bank gives **SIGNOFF PASS** before the ECO (run S46).
 - The top passes every group of the sign-off command that was run on it (run S48): timing in both
   modes at every corner on the corrected views, electrical, clocks, constraints, equivalence,
-  placement, grid, antennas and power. It misses `size`, listed: 23,192 logic cells against 21,000,
+  placement, grid, routing, antennas, LVS, IR drop and power. It misses `size`, listed: 23,192 logic cells against 21,000,
   1.5 times the requirements' 14,000. DRC, the testbench's groups (bench, coverage, mutants,
   gate-level simulation) and the RTL proof were not run on this database.
 - The bank after the ECO gives SIGNOFF FAIL on two slew pins and the clock slew behind them (run
