@@ -37,7 +37,8 @@ build. No RTL, constraint or flow file has changed since `46bd605`. What was run
   modes at every corner on the corrected views, electrical, clocks, constraints, equivalence,
   placement, grid, routing, antennas, LVS, IR drop and power. It misses `size`, listed: 23,192 logic cells against 21,000,
   1.5 times the requirements' 14,000. DRC, the testbench's groups (bench, coverage, mutants,
-  gate-level simulation) and the RTL proof were not run on this database.
+  gate-level simulation), the RTL proof and the testbench's throughput goals were not run on this
+  database.
 - The bank after the ECO gives SIGNOFF FAIL on two slew pins and the clock slew behind them (run
   S47, listed), and passes every other check.
 - The top's ECO was not built on this layout, so the top after the ECO has no sign-off here.
