@@ -292,7 +292,7 @@ $(ECO)/$(1)/eco.hash: $(BUILD)/$(1)/final.odb $(late_files) flow/lib/eco.tcl flo
 $(ECO)/$(1)/route.odb: $(ECO)/$(1)/eco.hash
 	$$(call eco_stage,$(1),eco)
 
-$(ECO)/$(1)/fix.hash: $(ECO)/$(1)/route.odb flow/lib/fix.tcl flow/$(1)/setup.tcl $(lib_tcl) $(call sdc_files,$(1)) $(2) FORCE
+$(ECO)/$(1)/fix.hash: $(ECO)/$(1)/route.odb flow/lib/fix.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(lib_tcl) $(call sdc_files,$(1)) $(2) FORCE
 	$$(stamp)
 
 $(ECO)/$(1)/fix.odb: $(ECO)/$(1)/fix.hash

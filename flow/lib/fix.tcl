@@ -3,6 +3,11 @@
 # ============================================================================
 source flow/lib/open.tcl
 
+# A late-kit ECO takes the level's ECO settings over its flow settings
+if {[info exists ::env(BANNED)]} {
+  source flow/$level/eco.tcl
+}
+
 set setup_margin 0.30
 set hold_margin  0.05
 
