@@ -2,19 +2,19 @@ name,figure,value
 erb,bench_append_latency,7
 erb,bench_egress_words_per_cycle,1
 erb,bench_ingress_words_per_cycle,1
-erb,cell_area_um2,817037
+erb,cell_area_um2,814522
 erb,core_area_um2,8.57962e+06
 erb,die_area_um2,8.61597e+06
 erb,excepted_endpoints,476
 erb,exceptions,18
-erb,hold_slack_ns,0.042327
+erb,hold_slack_ns,0.049087
 erb,max_delays_ns,40.333
 erb,period_ns,8.333
-erb,power_mw,92.3597
-erb,setup_slack_ns,0.118092
+erb,power_mw,92.2946
+erb,setup_slack_ns,0.186791
 erb,synth_cells,25991
 erb,timed_endpoints,32284
-erb,wire_length_um,3.54774e+06
+erb,wire_length_um,3.56894e+06
 erb_bank,bench_append_latency,7
 erb_bank,bench_egress_words_per_cycle,1
 erb_bank,bench_ingress_words_per_cycle,1
@@ -34,19 +34,19 @@ erb_bank,wire_length_um,1.2811e+06
 erb_bank_eco,bench_append_latency,7
 erb_bank_eco,bench_egress_words_per_cycle,1
 erb_bank_eco,bench_ingress_words_per_cycle,1
-erb_bank_eco,cell_area_um2,300528
+erb_bank_eco,cell_area_um2,300666
 erb_bank_eco,core_area_um2,1.44248e+06
 erb_bank_eco,die_area_um2,1.46542e+06
 erb_bank_eco,excepted_endpoints,6
 erb_bank_eco,exceptions,6
-erb_bank_eco,hold_slack_ns,0.045116
+erb_bank_eco,hold_slack_ns,0.045389
 erb_bank_eco,max_delays_ns,4
 erb_bank_eco,period_ns,8.333
-erb_bank_eco,power_mw,11.1971
-erb_bank_eco,setup_slack_ns,0.502266
+erb_bank_eco,power_mw,11.1887
+erb_bank_eco,setup_slack_ns,0.501165
 erb_bank_eco,synth_cells,8057
 erb_bank_eco,timed_endpoints,11195
-erb_bank_eco,wire_length_um,1.35962e+06
+erb_bank_eco,wire_length_um,1.35475e+06
 erb_eco,bench_append_latency,7
 erb_eco,bench_egress_words_per_cycle,1
 erb_eco,bench_ingress_words_per_cycle,1

@@ -23,3 +23,8 @@ set eco_replacements {
 set electrical_buffer sg13g2_buf_4
 set electrical_margin 0.15
 set fix_rounds        3
+
+# Leaf clock nets that the ECO lengthened by half and by 20 fF are routed
+# again. Run E9 left one at 254 fF against 83 fF before the ECO.
+set clock_net_growth  1.5
+set clock_net_floor   0.020

@@ -200,6 +200,50 @@ set block [ord::get_db_block]
 time_mode $before_tag func
 
 # ----------------------------------------------------------------------------
+# Clock nets that the ECO's routing lengthened
+# ----------------------------------------------------------------------------
+# The ECO's incremental global route moves some untouched nets out of the
+# way, and run E9 brought back the leaf clock net of three free-list
+# registers at 254 fF against 83 fF, with 270 ps of clock slew at typical.
+# A level that sets clock_net_growth routes again every leaf clock net
+# whose extracted load grew by that factor and by clock_net_floor (pF) over
+# the start database.
+proc spef_caps {file} {
+  set names {}
+  set caps {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*D_NET \*(\d+) (\S+)} $line -> id cap]} {
+      dict set caps [dict get $names $id] $cap
+    } elseif {[regexp {^\*(\d+) (\S+)$} $line -> id name]} {
+      dict set names $id [string map {\\ {}} $name]
+    }
+  }
+  close $channel
+  return $caps
+}
+
+set lengthened {}
+if {[info exists clock_net_growth]} {
+  set start_caps [spef_caps [file join [file dirname $::env(START)] final_slow.spef]]
+  set caps [spef_caps $out/${before_tag}_slow.spef]
+  set names {}
+  foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+    lappend names [get_full_name $net]
+  }
+  foreach name [lsort -unique $names] {
+    if {![dict exists $start_caps $name] || ![dict exists $caps $name]} continue
+    set old [dict get $start_caps $name]
+    set new [dict get $caps $name]
+    if {$new > $clock_net_growth * $old && $new - $old > $clock_net_floor} {
+      puts [format "clock net %s: %.1f fF against %.1f fF at the start" $name [expr {$new * 1e3}] [expr {$old * 1e3}]]
+      lappend lengthened $name
+    }
+  }
+  puts "lengthened clock nets: [llength $lengthened]"
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
@@ -430,6 +474,12 @@ foreach name [lsort -unique [concat [dict keys $states_before] [dict keys $state
 }
 set rewired 0
 foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rewired
+}
+foreach name $lengthened {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
