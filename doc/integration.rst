@@ -285,9 +285,15 @@ eco      ``flow/lib/eco.tcl``,                 metal fill and filler removed, ea
                                                legalized with all other cells locked, their nets
                                                routed again, antenna rounds, filler
 
-fix      ``flow/lib/fix.tcl``                  post-route repair of capacitance, slew, setup and
-                                               hold on the late extraction with allowed cells
+fix      ``flow/lib/fix.tcl``,                 post-route repair of capacitance, slew, setup and
+         ``flow/<level>/eco.tcl``              hold on the late extraction with allowed cells
                                                only, touched nets routed again, antenna rounds
+
+                                               bank only: drivers within 15% of a limit on their
+                                               extracted load buffered, leaf clock nets that the
+                                               ``eco`` stage lengthened by half routed again, or
+                                               buffered at their registers past 100 fF of growth,
+                                               up to three rounds
 
 final    ``flow/lib/finish.tcl``               metal fill, final database, netlist and SPEF with
                                                the late rules

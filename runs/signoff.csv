@@ -34,19 +34,19 @@ erb_bank,wire_length_um,1.2811e+06
 erb_bank_eco,bench_append_latency,7
 erb_bank_eco,bench_egress_words_per_cycle,1
 erb_bank_eco,bench_ingress_words_per_cycle,1
-erb_bank_eco,cell_area_um2,300666
+erb_bank_eco,cell_area_um2,300599
 erb_bank_eco,core_area_um2,1.44248e+06
 erb_bank_eco,die_area_um2,1.46542e+06
 erb_bank_eco,excepted_endpoints,6
 erb_bank_eco,exceptions,6
-erb_bank_eco,hold_slack_ns,0.045389
+erb_bank_eco,hold_slack_ns,0.041961
 erb_bank_eco,max_delays_ns,4
 erb_bank_eco,period_ns,8.333
-erb_bank_eco,power_mw,11.1887
-erb_bank_eco,setup_slack_ns,0.501165
+erb_bank_eco,power_mw,11.1789
+erb_bank_eco,setup_slack_ns,0.522181
 erb_bank_eco,synth_cells,8057
 erb_bank_eco,timed_endpoints,11195
-erb_bank_eco,wire_length_um,1.35475e+06
+erb_bank_eco,wire_length_um,1.35357e+06
 erb_eco,bench_append_latency,7
 erb_eco,bench_egress_words_per_cycle,1
 erb_eco,bench_ingress_words_per_cycle,1

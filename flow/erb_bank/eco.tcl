@@ -25,6 +25,10 @@ set electrical_margin 0.15
 set fix_rounds        3
 
 # Leaf clock nets that the ECO lengthened by half and by 20 fF are routed
-# again. Run E9 left one at 254 fF against 83 fF before the ECO.
-set clock_net_growth  1.5
-set clock_net_floor   0.020
+# again, and one that grew by more than 100 fF gets a clock buffer at its
+# registers. Run E9 left one at 254 fF against 83 fF before the ECO, and
+# routing it again brought back the same detour (run E11).
+set clock_net_growth       1.5
+set clock_net_floor        0.020
+set clock_net_buffer       sg13g2_buf_8
+set clock_net_buffer_floor 0.100

@@ -237,10 +237,10 @@ if {[info exists clock_net_growth]} {
     set new [dict get $caps $name]
     if {$new > $clock_net_growth * $old && $new - $old > $clock_net_floor} {
       puts [format "clock net %s: %.1f fF against %.1f fF at the start" $name [expr {$new * 1e3}] [expr {$old * 1e3}]]
-      lappend lengthened $name
+      dict set lengthened $name [expr {$new - $old}]
     }
   }
-  puts "lengthened clock nets: [llength $lengthened]"
+  puts "lengthened clock nets: [dict size $lengthened]"
 }
 
 # ----------------------------------------------------------------------------
@@ -296,6 +296,38 @@ if {[info exists electrical_buffer]} {
     insert_buffer -net $net -buffer_cell $electrical_buffer -buffer_name load_buffer_$count -net_name load_net_$count
   }
   puts "drivers buffered on their extracted load: [dict size $overloaded]"
+}
+
+# A lengthened clock net that routing again brought back on the same detour
+# (run E11) gets a clock buffer at the centre of its registers, where the
+# growth passes clock_net_buffer_floor (pF). Its registers then see the
+# buffer's edge in place of the long wire's.
+set clock_buffered 0
+dict for {name growth} $lengthened {
+  if {![info exists clock_net_buffer] || $growth <= $clock_net_buffer_floor} continue
+  set name [string map {[ \\[ ] \\]} $name]
+  set db_net [$block findNet $name]
+  set x 0.0
+  set y 0.0
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    lappend loads $iterm
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$x / [llength $loads] / $dbu}]
+  set y [expr {$y / [llength $loads] / $dbu}]
+  if {[$db_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$db_net getWire]
+  }
+  incr clock_buffered
+  puts [format "clock buffer at %.1f %.1f um on %s, %d registers" $x $y $name [llength $loads]]
+  insert_buffer -net [get_nets $name] -buffer_cell $clock_net_buffer -location [list $x $y] \
+    -buffer_name clock_load_buffer_$clock_buffered -net_name clock_load_net_$clock_buffered
+  dict unset lengthened [string map {\\[ [ \\] ]} $name]
 }
 
 # Rebuffer chains of the earlier repairs
@@ -479,8 +511,8 @@ foreach name [dict keys $touched] {
   odb::dbWire_destroy [$net getWire]
   incr rewired
 }
-foreach name $lengthened {
-  set net [$block findNet $name]
+foreach name [dict keys $lengthened] {
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rewired
