@@ -27,7 +27,7 @@ set fix_rounds        3
 # Leaf clock nets that the ECO lengthened by half and by 20 fF are routed
 # again, and one that grew by more than 100 fF gets a clock buffer at its
 # registers. Run E9 left one at 254 fF against 83 fF before the ECO, and
-# routing it again brought back the same detour (run E11).
+# its repair routed that net again onto the same detour.
 set clock_net_growth       1.5
 set clock_net_floor        0.020
 set clock_net_buffer       sg13g2_buf_8

@@ -299,7 +299,7 @@ if {[info exists electrical_buffer]} {
 }
 
 # A lengthened clock net that routing again brought back on the same detour
-# (run E11) gets a clock buffer at the centre of its registers, where the
+# (run E9) gets a clock buffer at the centre of its registers, where the
 # growth passes clock_net_buffer_floor (pF). Its registers then see the
 # buffer's edge in place of the long wire's.
 set clock_buffered 0

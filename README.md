@@ -29,21 +29,18 @@ section 12.2). **Release 1.1 is not signed off and not declared.**
 
 Both levels were built from synthesis to GDS in one build folder from commit `5d03f34`, with the
 top's global routes and later stages from commit `46bd605` (Metal3 reserve 0.45; the stages before
-them read no changed setting and were stamped again), and the bank's late-kit ECO from the same
-build. No RTL, constraint or flow file has changed since `46bd605`. What was run on them:
+them read no changed setting and were stamped again). The late-kit ECOs of both levels were built
+in the same folder, the bank's repair from commit `8f6650a` (run E12) on the swaps of run E8, and the
+top's ECO from the same commit on the bank's new views (run E13). What was run on them:
 
-- The bank gives **SIGNOFF PASS** before the ECO (run S46).
-- The top passes every group of the sign-off command that was run on it (run S48): timing in both
-  modes at every corner on the corrected views, electrical, clocks, constraints, equivalence,
-  placement, grid, routing, antennas, LVS, IR drop and power. It misses `size`, listed: 23,192 logic cells against 21,000,
-  1.5 times the requirements' 14,000. DRC, the testbench's groups (bench, coverage, mutants,
-  gate-level simulation), the RTL proof and the testbench's throughput goals were not run on this
-  database.
-- The bank after the ECO gives SIGNOFF FAIL on two slew pins and the clock slew behind them (run
-  S47, listed), and passes every other check.
-- The top's ECO was not built on this layout, so the top after the ECO has no sign-off here.
-- Flat timing passes in both modes at both corners, the scan shift passes through every chain, and
-  the floorplan check fails only the listed strips.
+- The bank gives **SIGNOFF PASS** before the ECO (run S46) and after it (run S51).
+- The top gives SIGNOFF OPEN before the ECO, with every group of the command run (run S49): it
+  passes all but the listed `size` and `mutants` rows (23,192 logic cells against 21,000, 1.5
+  times the requirements' 14,000; 24 of 30 mutants caught against 26).
+- The top after the ECO: TOP_ECO_SIGNOFF
+- The project's checks pass on both builds: flat timing in both modes at both corners, the scan
+  shift through every chain, the four-state check and, after the ECO, the banned-cell check (none
+  at either level). The floorplan check fails only the listed strips.
 
 No `make signoff` of one clean checkout has run on release 1.1. The figures are given in the
 following table, with release 1.0's beside each one that moved. The runs of the earlier build of
@@ -51,20 +48,20 @@ release 1.1 on the old views (S43, S45) are in `runs/runs.rst`, sections 2.54 an
 
 | Figure | Release 1.0 (`3ac3ebc`) | Release 1.1 before the ECO | Release 1.1 after the ECO |
 |---|---|---|---|
-| Top setup, slow, func (sign-off) | +0.269 ns (S26); +0.260 ns after the ECO (S28) | +0.187 ns (S48) | not built |
-| Top hold, fast (sign-off) | +0.051 ns (S26); +0.041 ns after the ECO (S28) | +0.049 ns (S48) | not built |
-| Bank setup and hold (sign-off) | +0.376 and +0.039 ns (S25); +0.264 and +0.046 ns (S27) | +0.321 and +0.039 ns (S46) | +0.502 and +0.045 ns (S47) |
-| Bank slew (sign-off) | met | met (S46) | 2 pins over at slow, 270.55 ps clock slew at typical (S47), listed |
-| Flat timing, func slow setup and fast hold | +0.200 and +0.032 ns; +0.184 and +0.038 ns after the ECO | +0.187 and +0.025 ns | not built |
-| Top power, workload | 126.916 mW (S26); 129.254 mW (S28) | 92.29 mW (S48) | not built |
-| Bank power, workload | 11.175 mW (S25); 11.474 mW (S27) | 10.884 mW (S46) | 11.197 mW (S47) |
-| Top synthesized cells (sign-off) | 42,980 | 23,192 logic against 21,000 (S48), listed | unchanged |
-| Bank synthesized cells | 8,057 | 8,057 against 22,500 (S46) | unchanged |
+| Top setup, slow, func (sign-off) | +0.269 ns (S26); +0.260 ns after the ECO (S28) | +0.187 ns (S49) | +0.133 ns (S52) |
+| Top hold, fast (sign-off) | +0.051 ns (S26); +0.041 ns after the ECO (S28) | +0.049 ns (S49) | +0.049 ns (S52) |
+| Bank setup and hold (sign-off) | +0.376 and +0.039 ns (S25); +0.264 and +0.046 ns (S27) | +0.321 and +0.039 ns (S46) | +0.522 and +0.042 ns (S51) |
+| Clock slew at typical, worst (sign-off) | met | bank met (S46); top 78.3 ps (S49) | bank 64.5 ps (S51); top 88.9 ps (S52) |
+| Flat timing, func slow setup and fast hold | +0.200 and +0.032 ns; +0.184 and +0.038 ns after the ECO | +0.187 and +0.025 ns | +0.133 and +0.030 ns |
+| Top power, workload | 126.916 mW (S26); 129.254 mW (S28) | 92.29 mW (S49) | 94.35 mW (S52) |
+| Bank power, workload | 11.175 mW (S25); 11.474 mW (S27) | 10.884 mW (S46) | 11.179 mW (S51) |
+| Top synthesized cells (sign-off) | 42,980 | 23,192 logic against 21,000 (S49), listed | unchanged, listed (S52) |
+| Bank synthesized cells | 8,057 | 8,057 against 22,500 (S46) | unchanged (S51) |
 | Die | 8,615,969 um2 | unchanged, band of fourteen rows | unchanged |
-| Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | |
-| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met by the bank (S46); top not run on this layout | bank every rule met (S47) |
-| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26) in CI on this commit, listed | the same, listed |
-| Banned cells after the ECO | none | | none in the bank (S47); top not built |
+| Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | the same, listed |
+| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels (S46, S49) | TOP_ECO_DRC |
+| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 (S49), listed | TOP_ECO_MUTANTS |
+| Banned cells after the ECO | none | | none at either level |
 
 The band under the bank stack was derived again from the rows that its flops need after gating
 (runs/runs.rst, sections 2.41 and 2.42). The top stays on the outline of release 1.0 (band of
@@ -197,8 +194,8 @@ layout change was made by building again, and no script of an earlier layout's E
   listed in `signoff/pending` with its figures.
 - Metal fill: in the earlier build of release 1.1, both levels met every density rule of the kit,
   global and windowed, before and after the ECO (sign-off DRC with the density deck in runs S38,
-  S39, S43 and S45). In this build the bank meets them before and after the ECO (S46, S47), and
-  the DRC deck has not run on the rebuilt top. With the
+  S39, S43 and S45). In this build both levels meet them before the ECO (S46, S49) and the bank
+  after it (S51), and the top after it TOP_ECO_DENSITY. With the
   shared rules the top's Metal2 stood at 25.26% in two 800 um windows over the west strip and the
   banks' west ends, and fell to 24.37% after the ECO (run S41), because the bank's ECO lays less
   Metal2 fill. The top now keeps its Metal2 fill 0.6 um from other metal, and those windows read
@@ -237,15 +234,13 @@ layout change was made by building again, and no script of an earlier layout's E
   until a header sets it, and the walker's next-pointer gate enable stuck at 1
   (`erb_walker.sv:422`), whose fields are read only beside `np_valid`. Release 1.0's testbench
   caught every mutant of the bank's draw (run T1).
-- Bank after the ECO: two pins over their slew limit at slow, `u_free.g_entry[88].u_gate.u_cell/GATE`
-  at 3.648 ns and its `sg13g2_o21ai_1` driver against 2.507 ns, and 270.55 ps of clock slew behind
-  that gate at typical (run S47). The ECO routed the gate's enable net again at 242 fF against
-  53 fF, and the bank's repair has one round. The ECO's first antenna round also stood 38 minutes
-  in one worker of the router. Clearing the routed nets' guides before each antenna round, and a
-  second repair round while a pin is over, follow from this run and are not yet built
-  (runs/runs.rst, section 2.57).
-- Top after the ECO: not built on this layout, so `erb_eco` has no sign-off, flat timing or
-  banned-cell check on this commit.
+- Late-kit ECO repair: the ECO's incremental global route moves some nets that no swap touched.
+  In the bank it took a leaf clock net of three free-list registers from 83 fF to 254 fF, whose
+  clock slew at typical came to 270 ps (run S50), and routing the net again brought back the same
+  detour. The bank's repair now buffers such a net at its registers and buffers drivers on their
+  extracted load (runs E9 and E12, runs/runs.rst section 2.60). The swap stage's first antenna round
+  stood 38 minutes in one worker of the router in run E8, and clearing the guides ahead of each
+  antenna round is not in the flow, so a clean `make signoff` is expected to spend that time again.
 - Size: the sign-off size check holds each level to 1.5 times the requirements' estimate (14,000
   at the top, 15,000 a bank). The top's 23,192 synthesized logic cells miss 21,000, because its
   units lie near three times their plan in registers (specification section 3), and the row is
