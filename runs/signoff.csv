@@ -50,16 +50,16 @@ erb_bank_eco,wire_length_um,1.35357e+06
 erb_eco,bench_append_latency,7
 erb_eco,bench_egress_words_per_cycle,1
 erb_eco,bench_ingress_words_per_cycle,1
-erb_eco,cell_area_um2,818793
+erb_eco,cell_area_um2,816703
 erb_eco,core_area_um2,8.57962e+06
 erb_eco,die_area_um2,8.61597e+06
 erb_eco,excepted_endpoints,476
 erb_eco,exceptions,18
-erb_eco,hold_slack_ns,0.047186
+erb_eco,hold_slack_ns,0.049019
 erb_eco,max_delays_ns,40.333
 erb_eco,period_ns,8.333
-erb_eco,power_mw,94.3153
-erb_eco,setup_slack_ns,0.082358
+erb_eco,power_mw,94.3527
+erb_eco,setup_slack_ns,0.132673
 erb_eco,synth_cells,25991
 erb_eco,timed_endpoints,32284
-erb_eco,wire_length_um,3.54734e+06
+erb_eco,wire_length_um,3.55982e+06

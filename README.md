@@ -37,7 +37,8 @@ top's ECO from the same commit on the bank's new views (run E13). What was run o
 - The top gives SIGNOFF OPEN before the ECO, with every group of the command run (run S49): it
   passes all but the listed `size` and `mutants` rows (23,192 logic cells against 21,000, 1.5
   times the requirements' 14,000; 24 of 30 mutants caught against 26).
-- The top after the ECO: TOP_ECO_SIGNOFF
+- The top after the ECO gives SIGNOFF OPEN (run S52) on the same two listed rows, and passes
+  every other group, the frozen check, DRC and LVS included.
 - The project's checks pass on both builds: flat timing in both modes at both corners, the scan
   shift through every chain, the four-state check and, after the ECO, the banned-cell check (none
   at either level). The floorplan check fails only the listed strips.
@@ -59,8 +60,8 @@ release 1.1 on the old views (S43, S45) are in `runs/runs.rst`, sections 2.54 an
 | Bank synthesized cells | 8,057 | 8,057 against 22,500 (S46) | unchanged (S51) |
 | Die | 8,615,969 um2 | unchanged, band of fourteen rows | unchanged |
 | Strips, floorplan check on the final database | 44.3% and 53.0%, listed | 32.5% (west) and 63.0% (east), listed | the same, listed |
-| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels (S46, S49) | TOP_ECO_DRC |
-| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 (S49), listed | TOP_ECO_MUTANTS |
+| Density | not judged; bank Metal5 at 28.82% against 35% (D1) | every rule met at both levels (S46, S49) | every rule met at both levels (S51, S52) |
+| Top mutants, all and control | 26 of 30, 17 of 20 | 24 of 30 (bar 26), 16 of 20 (S49), listed | 24 of 30, 16 of 20 (S52), listed |
 | Banned cells after the ECO | none | | none at either level |
 
 The band under the bank stack was derived again from the rows that its flops need after gating
@@ -195,7 +196,7 @@ layout change was made by building again, and no script of an earlier layout's E
 - Metal fill: in the earlier build of release 1.1, both levels met every density rule of the kit,
   global and windowed, before and after the ECO (sign-off DRC with the density deck in runs S38,
   S39, S43 and S45). In this build both levels meet them before the ECO (S46, S49) and the bank
-  after it (S51), and the top after it TOP_ECO_DENSITY. With the
+  after it (S51), and the top after it (S52). With the
   shared rules the top's Metal2 stood at 25.26% in two 800 um windows over the west strip and the
   banks' west ends, and fell to 24.37% after the ECO (run S41), because the bank's ECO lays less
   Metal2 fill. The top now keeps its Metal2 fill 0.6 um from other metal, and those windows read
