@@ -202,12 +202,13 @@ layout change was made by building again, and no script of an earlier layout's E
   Metal2 fill. The top now keeps its Metal2 fill 0.6 um from other metal, and those windows read
   30.90% and 30.13% (run D4, runs/runs.rst sections 2.54 and 2.55). The top's Activ comes to
   36.37% with the fill that `flow/lib/activ_fill.py` adds to its GDS alone (run D3). Neither the
-  flow's extraction nor sign-off's reads fill. Counted as grounded metal, the fill takes at most
-  0.194 ns off the bank's setup slack of +0.330 ns, and 0.126 ns off the top's +0.073 ns after the
-  ECO, which the bound turns to -0.053 ns on a reset recovery path. Floating fill couples less
-  than grounded fill, and no repair was made for the bound.
+  flow's extraction nor sign-off's reads fill. Counted as grounded metal in the earlier build, the
+  fill took at most 0.194 ns off the bank's setup slack of +0.330 ns, and 0.126 ns off the top's
+  +0.073 ns after the ECO, which the bound turned to -0.053 ns on a reset recovery path. Floating
+  fill couples less than grounded fill, no repair was made for the bound, and the bound was not
+  computed again for this build.
 - A delay gate is replaced by `sg13g2_buf_2`, and the repair restores the hold it gave only where
-  the late extraction misses it (8 hold buffers in the bank), not gate by gate.
+  the late extraction misses it (7 hold buffers in the bank's repair of run E12), not gate by gate.
 - Antennas: the kit's antenna deck, run on the top's GDS after the ECO with a diode counted only
   where it is joined at the layer judged (run A1), finds five gates over the cumulative ratio of
   200. Two are bank inputs: `lk_bytes[3]` of `u_bank0` at 314.7 (its first gate is a hold buffer
