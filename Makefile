@@ -416,21 +416,27 @@ project-checks-eco:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS with their hand-off views, the sign-off command on the
-# bank and then on the top, and the project's own checks, then the same
-# after the late-kit ECO. Every step runs, and the target fails when any of
-# them failed.
+# Each level is built, with its hand-off views, and signed off in turn: the
+# bank, the bank after the ECO, the top and the top after the ECO, with the
+# project's own checks after each top. A level whose build fails gets no
+# sign-off, and the levels that do not read it go on. Every step runs, and
+# the target fails when any of them failed.
 SIGNOFF_JOBS ?= 4
 
+bank_handoff     := $(BUILD)/erb_bank/final.gds $(bank_views) $(BUILD)/erb_bank/final_func.sdc
+bank_eco_handoff := $(ECO)/erb_bank/final.gds $(eco_bank_views) $(ECO)/erb_bank/final_func.sdc
+
 signoff:
-	$(MAKE) views BANK_VIEW=final
 	status=0; \
-	$(SIGNOFF) run signoff/erb_bank.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(SIGNOFF) run signoff/erb.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	{ $(MAKE) $(bank_handoff) BANK_VIEW=final && \
+	  $(SIGNOFF) run signoff/erb_bank.toml -j $(SIGNOFF_JOBS) --record; } || status=1; \
+	{ $(MAKE) $(bank_eco_handoff) && \
+	  $(SIGNOFF) run signoff/erb_bank_eco.toml -j $(SIGNOFF_JOBS) --record; } || status=1; \
+	{ $(MAKE) views BANK_VIEW=final && \
+	  $(SIGNOFF) run signoff/erb.toml -j $(SIGNOFF_JOBS) --record; } || status=1; \
 	$(MAKE) project-checks BANK_VIEW=final || status=1; \
-	$(MAKE) views-eco || status=1; \
-	$(SIGNOFF) run signoff/erb_bank_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(SIGNOFF) run signoff/erb_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	{ $(MAKE) views-eco && \
+	  $(SIGNOFF) run signoff/erb_eco.toml -j $(SIGNOFF_JOBS) --record; } || status=1; \
 	$(MAKE) project-checks-eco || status=1; \
 	exit $$status
 

@@ -541,6 +541,44 @@ while {$rounds < 5 && [check_antennas]} {
   detailed_route -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
   incr rounds
 }
+
+# ----------------------------------------------------------------------------
+# Router markers left after the antenna rounds
+# ----------------------------------------------------------------------------
+# The search-and-repair passes can end with a few markers that a further
+# pass over the same wires does not clear. The signal nets of each marker
+# lose their wires and are routed again from their guides, up to three
+# times, and the report of each attempt is kept.
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  return [dict keys $nets]
+}
+
+set cleanups 0
+while {$cleanups < 3 && [count_router_violations $out/fix_drc.rpt]} {
+  incr cleanups
+  file copy -force $out/fix_drc.rpt $out/fix_drc_cleanup$cleanups.rpt
+  set cleared 0
+  foreach name [marker_nets $out/fix_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "router markers: [count_router_violations $out/fix_drc.rpt], nets routed again: $cleared"
+  if {!$cleared} break
+  detailed_route -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
+  }
+}
 set antenna_nets [check_antennas -report_file $out/fix_antenna.rpt]
 
 # ----------------------------------------------------------------------------
@@ -586,6 +624,7 @@ puts $channel [format "%-26s %8d" "changed instances" $changed]
 puts $channel [format "%-26s %8d" "nets routed again" $rewired]
 puts $channel [format "%-26s %8d" "antenna rounds" $rounds]
 puts $channel [format "%-26s %8d" "antenna nets" $antenna_nets]
+puts $channel [format "%-26s %8d" "router marker clean-ups" $cleanups]
 puts $channel [format "%-26s %8d" "router violations" $violations]
 puts $channel [format "%-26s %8d" "pins over cap, slew, fanout" $over]
 puts $channel [format "%-26s %8d" "run time s" [expr {[clock seconds] - $start}]]
