@@ -360,5 +360,7 @@ Configuration                  Level     Database                            Ext
 
 The configurations after the ECO hold a ``[frozen]`` table, which takes the final database before
 the ECO as the start and keeps ports, pins, pin order, outline and logic. ``make signoff`` builds
-both sets of views, runs the four configurations and the project's checks, among them ``make
-banned-cells``, which fails when a banned cell is left at either level.
+and signs off the bank, the bank after the ECO, the top and the top after the ECO in that order,
+each with its hand-off views, and runs the project's checks after each top, among them ``make
+banned-cells``, which fails when a banned cell is left at either level. A level whose build fails
+gets no sign-off, and the levels that do not read it are still built and signed off.

@@ -1418,8 +1418,10 @@ capacitance and slew with a 10% margin, setup with a 0.30 ns margin and hold wit
 functional mode, and hold in the shift mode, which adds the removal checks of the reset
 synchronizers. Cells that the repair left alone are locked while new and resized cells are
 legalized, and the nets whose pins changed or moved are routed again, followed by antenna rounds and
-filler. The stage fails, and keeps its database as ``fix_failed.odb``, when an antenna or router
-fault is left. A slack that stays negative is written to ``fix_summary.txt`` and the level goes on
+filler. A router marker that outlasts the antenna rounds costs the signal nets that it names their
+wires, and those nets are routed again from their guides, up to three times, with the router's report
+of each attempt kept as ``fix_drc_cleanupN.rpt``. The stage fails, and keeps its database as
+``fix_failed.odb``, when an antenna or router fault is left after that. A slack that stays negative is written to ``fix_summary.txt`` and the level goes on
 to GDS, so that sign-off judges its layout too and fails on the slack.
 
 The top's long wires detour round the SRAMs and the bank stack. On the routed top (run F1) nets

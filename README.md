@@ -27,24 +27,25 @@ antenna figures on its pins, and proves the hold exception on the bank reset pin
 bank's timing views and the SPEFs that flat timing reads carry sign-off's wires (specification
 section 12.2). **Release 1.1 is not signed off and not declared.**
 
-Both levels were built from synthesis to GDS in one build folder from commit `5d03f34`, with the
-top's global routes and later stages from commit `46bd605` (Metal3 reserve 0.45; the stages before
-them read no changed setting and were stamped again). The late-kit ECOs of both levels were built
-in the same folder, the bank's repair from commit `8f6650a` (run E12) on the swaps of run E8, and the
-top's ECO from the same commit on the bank's new views (run E13). What was run on them:
+Both levels were built again from synthesis to GDS and through the late-kit ECO on an empty build
+folder of a new machine, from the stage inputs of commit `19a1d99` (runs F19 to S56, runs/runs.rst
+section 2.62). Every stage and every sign-off figure equals that of the earlier build from commits
+`5d03f34`, `46bd605` and `8f6650a` (runs F17 to S52). What was run on this build:
 
-- The bank gives **SIGNOFF PASS** before the ECO (run S46) and after it (run S51).
-- The top gives SIGNOFF OPEN before the ECO, with every group of the command run (run S49): it
+- The bank gives **SIGNOFF PASS** before the ECO (run S53) and after it (run S54).
+- The top gives SIGNOFF OPEN before the ECO, with every group of the command run (run S55): it
   passes all but the listed `size` and `mutants` rows (23,192 logic cells against 21,000, 1.5
   times the requirements' 14,000; 24 of 30 mutants caught against 26).
-- The top after the ECO gives SIGNOFF OPEN (run S52) on the same two listed rows, and passes
+- The top after the ECO gives SIGNOFF OPEN (run S56) on the same two listed rows, and passes
   every other group, the frozen check, DRC and LVS included.
 - The project's checks pass on both builds: flat timing in both modes at both corners, the scan
   shift through every chain, the four-state check and, after the ECO, the banned-cell check (none
   at either level). The floorplan check fails only the listed strips.
 
-No `make signoff` of one clean checkout has run on release 1.1. The figures are given in the
-following table, with release 1.0's beside each one that moved. The runs of the earlier build of
+The steps of `make signoff` were run on this build with the target's commands, some of them side by
+side, and the target itself has not run on release 1.1 in one piece. The figures are given in the
+following table, with release 1.0's beside each one that moved. Each figure of runs S46, S49, S51
+and S52 was measured again with the same value in runs S53, S55, S54 and S56. The runs of the earlier build of
 release 1.1 on the old views (S43, S45) are in `runs/runs.rst`, sections 2.54 and 2.55.
 
 | Figure | Release 1.0 (`3ac3ebc`) | Release 1.1 before the ECO | Release 1.1 after the ECO |
@@ -162,7 +163,7 @@ may be a link to a cache folder.
 | `make late-kit` | the late kit derived from the installed one into `build/late_kit` |
 | `make eco-<level>` | the late-kit ECO of a level on its signed-off final database, in `build/eco` |
 | `make views-eco` | the hand-off views after the ECO, in `build/handoff_eco` |
-| `make signoff` | both levels to GDS and views, `signoff run` on the bank and the top, the project's checks, then the same after the ECO |
+| `make signoff` | each level to GDS and views and `signoff run` on it, in the order bank, bank after the ECO, top, top after the ECO, with the project's checks after each top |
 | `make project-checks` | floorplan check on the final databases, scan shift, flat timing, four-state check, each with its refused case |
 | `make project-checks-eco` | the banned-cell check and the same checks on the databases after the ECO |
 | `make check-floorplan` | the project's floorplan and scan target check |
@@ -242,7 +243,13 @@ layout change was made by building again, and no script of an earlier layout's E
   detour. The bank's repair now buffers such a net at its registers and buffers drivers on their
   extracted load (runs E9 and E12, runs/runs.rst section 2.60). The swap stage's first antenna round
   stood 38 minutes in one worker of the router in run E8, and clearing the guides ahead of each
-  antenna round is not in the flow, so a clean `make signoff` is expected to spend that time again.
+  antenna round is not in the flow, and the clean build of run E14 stood 22 minutes there again.
+- Router markers in the repair stage: a clean `make signoff` of commit `0f3a964` was reported to
+  stop on other machines in the top's `fix` stage with three router markers, and no level was
+  signed off. The clean build here (runs F19 to S56) left no marker in any round, so the cause of
+  the difference was not found. The stage now routes the nets of a leftover marker again, up to
+  three times, before it fails, and `make signoff` signs off each level whose build passes. That
+  step has acted only on a scratch report of three nets, never on a marker of a real run.
 - Size: the sign-off size check holds each level to 1.5 times the requirements' estimate (14,000
   at the top, 15,000 a bank). The top's 23,192 synthesized logic cells miss 21,000, because its
   units lie near three times their plan in registers (specification section 3), and the row is
