@@ -129,7 +129,7 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb flow/lib/route.tcl flow/$(1)/set
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$$(call openroad_stage,$(1),route)
 
-$(BUILD)/$(1)/fix.hash: $(BUILD)/$(1)/route.odb flow/lib/fix.tcl flow/$(1)/setup.tcl $(lib_tcl) $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/fix.hash: $(BUILD)/$(1)/route.odb flow/lib/fix.tcl flow/lib/markers.tcl flow/$(1)/setup.tcl $(lib_tcl) $(call sdc_files,$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.hash
@@ -286,13 +286,13 @@ define eco_stage
 endef
 
 define eco_rules
-$(ECO)/$(1)/eco.hash: $(BUILD)/$(1)/final.odb $(late_files) flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl $(lib_tcl) $(2) FORCE
+$(ECO)/$(1)/eco.hash: $(BUILD)/$(1)/final.odb $(late_files) flow/lib/eco.tcl flow/lib/markers.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl $(lib_tcl) $(2) FORCE
 	$$(stamp)
 
 $(ECO)/$(1)/route.odb: $(ECO)/$(1)/eco.hash
 	$$(call eco_stage,$(1),eco)
 
-$(ECO)/$(1)/fix.hash: $(ECO)/$(1)/route.odb flow/lib/fix.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(lib_tcl) $(call sdc_files,$(1)) $(2) FORCE
+$(ECO)/$(1)/fix.hash: $(ECO)/$(1)/route.odb flow/lib/fix.tcl flow/lib/markers.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(lib_tcl) $(call sdc_files,$(1)) $(2) FORCE
 	$$(stamp)
 
 $(ECO)/$(1)/fix.odb: $(ECO)/$(1)/fix.hash

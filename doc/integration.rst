@@ -305,7 +305,9 @@ views    ``flow/lib/views.tcl``,               Liberty, LEF and SDC for the hand
 =======  ====================================  ===================================================
 
 The ``eco`` stage writes its swaps to ``eco_summary.txt``. It fails, and keeps its database as
-``eco_failed.odb``, when a banned cell, an antenna or a router fault is left. The top's ECO reads
+``eco_failed.odb``, when a banned cell is left. Router markers are cleared as in the ``fix`` stage,
+and an antenna or router fault left after that is reported (FLW-144) and passed to the ``fix``
+stage, which routes again. The top's ECO reads
 the bank's LEF and Liberty after the bank's ECO and is repaired against them. The RTL, constraints
 and flow scripts of the signed-off design are not changed by the ECO, so make still rebuilds the
 databases before it.

@@ -1420,9 +1420,13 @@ synchronizers. Cells that the repair left alone are locked while new and resized
 legalized, and the nets whose pins changed or moved are routed again, followed by antenna rounds and
 filler. A router marker that outlasts the antenna rounds costs the signal nets that it names their
 wires, and those nets are routed again from their guides, up to three times, with the router's report
-of each attempt kept as ``fix_drc_cleanupN.rpt``. The stage fails, and keeps its database as
-``fix_failed.odb``, when an antenna or router fault is left after that. A slack that stays negative is written to ``fix_summary.txt`` and the level goes on
-to GDS, so that sign-off judges its layout too and fails on the slack.
+of each attempt kept as ``fix_drc_cleanupN.rpt``. The ``eco`` stage of section 13 clears its markers
+in the same way. An antenna or router fault left after that, like a slack that stays negative, is
+written to ``fix_summary.txt`` with a warning (FLW-131 for a fault, FLW-132 for a slack), and the
+level goes on to GDS, so that sign-off judges its layout and fails on the fault or the slack with its
+figure. A level that takes more than one round routes again in the next round, and a later round is
+kept only when it leaves no more faults than the round before, and with as many only when its summed
+slack miss is no larger.
 
 The top's long wires detour round the SRAMs and the bank stack. On the routed top (run F1) nets
 above 150 fF extracted 29% above their placement estimate, against 2% for nets below 20 fF. The

@@ -2,6 +2,7 @@
 # fix.tcl : post-route timing ECO on the routed database
 # ============================================================================
 source flow/lib/open.tcl
+source flow/lib/markers.tcl
 
 # A late-kit ECO takes the level's ECO settings over its flow settings
 if {[info exists ::env(BANNED)]} {
@@ -120,16 +121,6 @@ proc repair_on_extraction {side} {
   } else {
     rsz::repair_hold $setup $hold 0 0.2 10000 -1 0 0
   }
-}
-
-proc count_router_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set channel [open $report]
-  set count [regexp -all {violation type} [read $channel]]
-  close $channel
-  return $count
 }
 
 # ----------------------------------------------------------------------------
@@ -545,40 +536,7 @@ while {$rounds < 5 && [check_antennas]} {
 # ----------------------------------------------------------------------------
 # Router markers left after the antenna rounds
 # ----------------------------------------------------------------------------
-# The search-and-repair passes can end with a few markers that a further
-# pass over the same wires does not clear. The signal nets of each marker
-# lose their wires and are routed again from their guides, up to three
-# times, and the report of each attempt is kept.
-proc marker_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set nets $name 1
-  }
-  return [dict keys $nets]
-}
-
-set cleanups 0
-while {$cleanups < 3 && [count_router_violations $out/fix_drc.rpt]} {
-  incr cleanups
-  file copy -force $out/fix_drc.rpt $out/fix_drc_cleanup$cleanups.rpt
-  set cleared 0
-  foreach name [marker_nets $out/fix_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "router markers: [count_router_violations $out/fix_drc.rpt], nets routed again: $cleared"
-  if {!$cleared} break
-  detailed_route -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route -output_drc $out/fix_drc.rpt -save_guide_updates -verbose 1
-  }
-}
+set cleanups [clear_router_markers $out/fix_drc.rpt]
 set antenna_nets [check_antennas -report_file $out/fix_antenna.rpt]
 
 # ----------------------------------------------------------------------------
@@ -597,7 +555,7 @@ set after {}
 foreach mode {func shift} {
   dict set after $mode [measure $out/fix.odb $after_tag $mode]
 }
-set violations [count_router_violations $out/fix_drc.rpt]
+set violations [router_markers $out/fix_drc.rpt]
 set over 0
 foreach mode {func shift} {
   set over [expr {max($over, [logged_electrical $after_tag $mode])}]
@@ -632,12 +590,13 @@ close $channel
 file copy -force $out/fix_summary.txt $out/fix_summary_round$round.txt
 puts [exec cat $out/fix_summary.txt]
 
-# A later round is dropped when it leaves a router or antenna fault or a
-# larger summed miss, the negative worst slacks of the eight mode, corner and
-# check groups added up. Each group is a miss of its own, so a round that
-# loses a picosecond in one group for a gain in another is kept: round 2 of
-# run F10 took func setup from -0.134 to +0.232 ns and shift setup from
-# -0.261 to -0.262 ns, and the worst slack alone dropped it.
+# A later round is dropped when it leaves more router and antenna faults
+# than the round before, or as many and a larger summed miss, the negative
+# worst slacks of the eight mode, corner and check groups added up. Each
+# group is a miss of its own, so a round that loses a picosecond in one
+# group for a gain in another is kept: round 2 of run F10 took func setup
+# from -0.134 to +0.232 ns and shift setup from -0.261 to -0.262 ns, and the
+# worst slack alone dropped it.
 proc summed_miss {slacks} {
   set miss 0.0
   foreach mode {func shift} {
@@ -649,29 +608,50 @@ proc summed_miss {slacks} {
   }
   return $miss
 }
+
+proc summary_faults {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set faults 0
+  foreach label {{antenna nets} {router violations}} {
+    if {![regexp -line "^$label +(\\d+)\$" $text match count]} {
+      utl::error FLW 137 "no $label count in $file"
+    }
+    incr faults $count
+  }
+  return $faults
+}
+
 set miss_before [summed_miss $before]
 set miss_after  [summed_miss $after]
+set faults_after [expr {$antenna_nets + $violations}]
 puts [format "summed miss %.3f ns before the round, %.3f ns after it" $miss_before $miss_after]
-if {$round > 1 && ($miss_after < $miss_before || $antenna_nets > 0 || $violations > 0)} {
+if {$round > 1} {
   set last [expr {$round - 1}]
-  file rename -force $out/fix.odb $out/fix_dropped_round$round.odb
-  file copy -force $out/fix_round$last.odb $out/fix.odb
-  file copy -force $out/fix_summary_round$last.txt $out/fix_summary.txt
-  utl::warn FLW 135 "round $round left a summed miss of [format %.3f $miss_after] ns against [format %.3f $miss_before] ns before it, with $violations router and $antenna_nets antenna faults; round $last stands"
-  exit
+  set faults_before [summary_faults $out/fix_summary_round$last.txt]
+  if {$faults_after > $faults_before || ($faults_after == $faults_before && $miss_after < $miss_before)} {
+    file rename -force $out/fix.odb $out/fix_dropped_round$round.odb
+    file copy -force $out/fix_round$last.odb $out/fix.odb
+    file copy -force $out/fix_summary_round$last.txt $out/fix_summary.txt
+    utl::warn FLW 135 "round $round left a summed miss of [format %.3f $miss_after] ns against [format %.3f $miss_before] ns before it, and $faults_after router and antenna faults against $faults_before; round $last stands"
+    exit
+  }
 }
 file copy -force $out/fix.odb $out/fix_round$round.odb
 
-# A stage that leaves an antenna or router fault stops the build, and keeps
-# its database under another name for inspection. A slack miss is left in
-# the summary and goes on to GDS, where sign-off fails on it, so that a
-# level that misses timing still gets its layout checks.
-if {$antenna_nets > 0 || $violations > 0} {
-  file rename -force $out/fix.odb $out/fix_failed.odb
-  utl::error FLW 131 "the repair left antenna or router faults (see $out/fix_summary.txt)"
+# A router or antenna fault that the clean-up left is kept in the summary
+# and goes on to GDS, as a slack miss does, where the sign-off routing,
+# antenna, DRC and LVS checks fail on it. The level then still gets its
+# sign-off and its figures. A level that takes more rounds routes again in
+# the next one.
+if {$faults_after > 0} {
+  utl::warn FLW 131 "round $round of the repair left $violations router markers and $antenna_nets antenna nets (see $out/fix_summary.txt)"
 }
 if {$worst < 0.0 || $over > 0} {
   utl::warn FLW 132 "round $round of the repair left a slack of [format %.3f $worst] ns and $over pins over their capacitance, slew or fanout limit (see $out/fix_summary.txt)"
+}
+if {$worst < 0.0 || $over > 0 || $faults_after > 0} {
   set rounds_wanted [expr {[info exists fix_rounds] ? $fix_rounds : 1}]
   if {$round < $rounds_wanted} {
     set ::env(FIX_ROUND) [expr {$round + 1}]
