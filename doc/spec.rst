@@ -1637,7 +1637,8 @@ repaired against the bank's views after its ECO. The stages are these:
 
 * ``eco`` (``flow/lib/eco.tcl`` with the level's ``flow/<level>/eco.tcl``) removes the metal fill
   and the filler, replaces every banned cell in place on the same pins, legalizes the replaced cells
-  with every other cell locked, routes their nets again and repairs antennas,
+  with every other cell locked, routes their nets again, repairs antennas and clears router
+  markers as the ``fix`` stage does,
 * ``fix``, the flow's post-route repair of section 12.4, measures on the late extraction and repairs
   capacitance, slew, setup and hold with allowed cells only,
 * ``finish``, ``gds`` and the views, as before the ECO, with the late rules.

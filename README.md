@@ -30,7 +30,9 @@ section 12.2). **Release 1.1 is not signed off and not declared.**
 Both levels were built again from synthesis to GDS and through the late-kit ECO on an empty build
 folder of a new machine, from the stage inputs of commit `19a1d99` (runs F19 to S56, runs/runs.rst
 section 2.62). Every stage and every sign-off figure equals that of the earlier build from commits
-`5d03f34`, `46bd605` and `8f6650a` (runs F17 to S52). What was run on this build:
+`5d03f34`, `46bd605` and `8f6650a` (runs F17 to S52). The repair and ECO stages of commit `511065e`
+were then run again on the same build and gave the same databases bit for bit (runs F22 to E17,
+section 2.63), so the figures below hold for main. What was run on this build:
 
 - The bank gives **SIGNOFF PASS** before the ECO (run S53) and after it (run S54).
 - The top gives SIGNOFF OPEN before the ECO, with every group of the command run (run S55): it
@@ -246,10 +248,14 @@ layout change was made by building again, and no script of an earlier layout's E
   antenna round is not in the flow, and the clean build of run E14 stood 22 minutes there again.
 - Router markers in the repair stage: a clean `make signoff` of commit `0f3a964` was reported to
   stop on other machines in the top's `fix` stage with three router markers, and no level was
-  signed off. The clean build here (runs F19 to S56) left no marker in any round, so the cause of
-  the difference was not found. The stage now routes the nets of a leftover marker again, up to
-  three times, before it fails, and `make signoff` signs off each level whose build passes. That
-  step has acted only on a scratch report of three nets, never on a marker of a real run.
+  signed off. No build here has left a marker in any round (runs F19 to E17), and the cause of the
+  difference was not found. The bank's stages from placement to detailed routing give the same
+  databases on 4 and 11 CPUs (run P33), so a machine's CPU count is not the cause. The repair and
+  ECO swap stages now route the nets of a leftover marker again, up to three times. A fault left
+  after that is a warning, and the level goes on to GDS and sign-off, which fails on it with its
+  figure, so each level still gets its sign-off. The clean-up cleared 725 markers made on a scratch
+  copy of the bank (run R12), and a scratch repair with 78 markers left went on to a routing
+  failure in sign-off (runs F21 and S57). Neither shows that the three reported markers clear.
 - Size: the sign-off size check holds each level to 1.5 times the requirements' estimate (14,000
   at the top, 15,000 a bank). The top's 23,192 synthesized logic cells miss 21,000, because its
   units lie near three times their plan in registers (specification section 3), and the row is
