@@ -44,8 +44,11 @@ section 2.63), so the figures below hold for main. What was run on this build:
   shift through every chain, the four-state check and, after the ECO, the banned-cell check (none
   at either level). The floorplan check fails only the listed strips.
 
-The steps of `make signoff` were run on this build with the target's commands, some of them side by
-side, and the target itself has not run on release 1.1 in one piece. The figures are given in the
+The stages of this build were made by the target's commands, some of them side by side. `make
+signoff THREADS=8 SIGNOFF_JOBS=8` then ran in one piece on the same folder at commit `90dd895`, with
+every stage current (runs S58 to S61, runs/runs.rst section 2.63): PASS for the bank before and
+after the ECO, OPEN on the listed rows for the top before and after it, and the project's checks
+failing only the listed strips. It has not run on release 1.1 from an empty build folder. The figures are given in the
 following table, with release 1.0's beside each one that moved. Each figure of runs S46, S49, S51
 and S52 was measured again with the same value in runs S53, S55, S54 and S56. The runs of the earlier build of
 release 1.1 on the old views (S43, S45) are in `runs/runs.rst`, sections 2.54 and 2.55.
